@@ -4,6 +4,23 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
+# Content stamps
+# A stamp is rewritten only when the content of its files changes, so a stage that depends on it
+# redoes on new content and not on new dates.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+
+.PHONY: FORCE
+FORCE:
+
+# Stamp of a file list: name, files
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE | $(2)
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
 include tools/tools.mk
 -include flow/flow.mk
 -include proofs/model.mk
@@ -34,22 +51,26 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
-$(SYNTH_DIR)/acc_slice/synth.v: $(RTL_COMMON) $(RTL_SLICE) constraints/acc_slice_func.sdc $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,synth_acc_slice,$(RTL_COMMON) $(RTL_SLICE) constraints/acc_slice_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_DIR)/acc_slice/synth.v: $(call stamp,synth_acc_slice)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) acc_slice $(SYNTH_DIR)/acc_slice 4 2>&1 | tee $(SYNTH_DIR)/acc_slice.log
 
-$(SYNTH_DIR)/acc_drain/synth.v: $(RTL_COMMON) $(RTL_DRAIN) constraints/acc_drain_func.sdc $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,synth_acc_drain,$(RTL_COMMON) $(RTL_DRAIN) constraints/acc_drain_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_DIR)/acc_drain/synth.v: $(call stamp,synth_acc_drain)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) acc_drain $(SYNTH_DIR)/acc_drain 4 2>&1 | tee $(SYNTH_DIR)/acc_drain.log
 
-$(SYNTH_DIR)/huia_acc/synth.v: $(RTL_ALL) constraints/huia_acc_func.sdc $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,synth_huia_acc,$(RTL_ALL) constraints/huia_acc_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_DIR)/huia_acc/synth.v: $(call stamp,synth_huia_acc)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) huia_acc $(SYNTH_DIR)/huia_acc 4 2>&1 | tee $(SYNTH_DIR)/huia_acc.log
 
 # Drain at five lanes, for the cell count only
 synth-drain5: $(SYNTH_DIR)/acc_drain_lanes5/synth.v
 
-$(SYNTH_DIR)/acc_drain_lanes5/synth.v: $(RTL_COMMON) $(RTL_DRAIN) constraints/acc_drain_func.sdc $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,synth_acc_drain_lanes5,$(RTL_COMMON) $(RTL_DRAIN) constraints/acc_drain_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_DIR)/acc_drain_lanes5/synth.v: $(call stamp,synth_acc_drain_lanes5)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) acc_drain $(SYNTH_DIR)/acc_drain_lanes5 5 2>&1 | tee $(SYNTH_DIR)/acc_drain_lanes5.log
 
@@ -91,7 +112,7 @@ equiv-placed-acc_slice: $(SYNTH_DIR)/placed/acc_slice.v $(SYNTH_DIR)/acc_slice/s
 
 # Testbench runs in the simulator
 BENCH_TESTS := workload latency reset_core reset_fabric reset_both backpressure band_switch \
-	end_slices registers collisions random
+	end_slices registers collisions random read_clear
 BENCH_DIR := build/synth/bench
 
 BENCH_FILES := tb/huia_tb_pkg.sv tb/huia_acc_tb.sv

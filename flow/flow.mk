@@ -77,19 +77,22 @@ endef
 define layout_level
 
 # Netlist and constraints as the stock flow's synthesis results; a new setting reruns the level
-$(call level_results,$(1))/1_2_yosys.v: $(LAYOUT_NETLIST_$(1)) flow/$(1)/config.mk
+$(call content_stamp,layout_netlist_$(1),$(LAYOUT_NETLIST_$(1)) flow/$(1)/config.mk)
+$(call level_results,$(1))/1_2_yosys.v: $(call stamp,layout_netlist_$(1))
 	mkdir -p $$(dir $$@)
 	cp $(LAYOUT_NETLIST_$(1)) $$@
 	rm -f $(call level_results,$(1))/1_synth.odb
 
-$(call level_results,$(1))/1_2_yosys.sdc: $(LAYOUT_SDC_$(1))
+$(call content_stamp,layout_sdc_$(1),$(LAYOUT_SDC_$(1)))
+$(call level_results,$(1))/1_2_yosys.sdc: $(call stamp,layout_sdc_$(1))
 	mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cp $(LAYOUT_SDC_$(1)) $$@
 	rm -f $(call level_results,$(1))/1_synth.odb
 
 # Die, macro slots and pins from the netlist
-$(LAYOUT_BUILD)/$(1)/floorplan/floorplan.mk: $(LAYOUT_NETLIST_$(1)) flow/$(1)/config.mk flow/floorplan.py \
-		$(LAYOUT_PARTITIONS_$(1)) $(filter $(LAYOUT_BUILD)/%,$(LAYOUT_LEFS_$(1)))
+FLOORPLAN_INPUTS_$(1) := $(LAYOUT_NETLIST_$(1)) flow/$(1)/config.mk flow/floorplan.py $(LAYOUT_PARTITIONS_$(1)) $(filter $(LAYOUT_BUILD)/%,$(LAYOUT_LEFS_$(1)))
+$(call content_stamp,floorplan_$(1),$$(FLOORPLAN_INPUTS_$(1)))
+$(LAYOUT_BUILD)/$(1)/floorplan/floorplan.mk: $(call stamp,floorplan_$(1))
 	python3 flow/floorplan.py --level $(1) --config flow/$(1)/config.mk --netlist $(LAYOUT_NETLIST_$(1)) \
 		$(addprefix --lef ,$(LAYOUT_LEFS_$(1))) $(addprefix --partition ,$(LAYOUT_PARTITIONS_$(1))) \
 		$(addprefix --set ,$(LAYOUT_FLOORPLAN_SETTINGS)) --out $(LAYOUT_BUILD)/$(1)/floorplan
@@ -120,7 +123,8 @@ route-$(1): cts-$(1)
 eco-$(1): route-$(1)
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD)/$(1)/final.def
 
-$(LAYOUT_BUILD)/$(1)/final.def: $(call level_results,$(1))/6_final.odb flow/scripts/eco.tcl
+$(call content_stamp,eco_$(1),flow/scripts/eco.tcl)
+$(LAYOUT_BUILD)/$(1)/final.def: $(call level_results,$(1))/6_final.odb $(call stamp,eco_$(1))
 	mkdir -p $(call level_variant,$(1),eco)
 	cp $(call level_results,$(1))/1_2_yosys.v $(call level_results,$(1))/1_2_yosys.sdc $(call level_variant,$(1),eco)/
 	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -134,7 +138,8 @@ $(LAYOUT_BUILD)/$(1)/final.def: $(call level_results,$(1))/6_final.odb flow/scri
 abstract-$(1): eco-$(1)
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib
 
-$(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/final.def flow/scripts/write_abstract.tcl
+$(call content_stamp,abstract_$(1),flow/scripts/write_abstract.tcl)
+$(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/final.def $(call stamp,abstract_$(1))
 	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=slow \
 		ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_slow run)
 	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=fast \
