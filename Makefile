@@ -154,8 +154,11 @@ signoff-acc_slice: abstract-acc_slice
 signoff-acc_drain: abstract-acc_drain
 	$(SIGNOFF) run signoff/acc_drain.toml -j $(THREADS) --out build/signoff/acc_drain
 
+# The ECO stage repairs only where the routed top fails, and the committed bump points must match its grid
 signoff-huia_acc: signoff-acc_slice signoff-acc_drain
 	$(MAKE) --no-print-directory top-layout
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory bump-sources-check
 	$(SIGNOFF) run signoff/huia_acc.toml -j $(THREADS) --out build/signoff/huia_acc
 
 # SLVT share of the final netlists

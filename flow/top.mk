@@ -8,8 +8,9 @@ TOP_LOGS := $(TOP_DIR)/logs/asap7/$(TOP_LEVEL)/base
 
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-layout
 
-# Floorplan again from the partitions' current views, leaving the partitions' own runs alone
-top-floorplan:
+# Floorplan again from the partitions' current views and the current top netlist, leaving the
+# partitions' own runs alone
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	python3 flow/floorplan.py --level $(TOP_LEVEL) --config flow/$(TOP_LEVEL)/config.mk \
 		--netlist $(LAYOUT_NETLIST_$(TOP_LEVEL)) $(addprefix --lef ,$(LAYOUT_LEFS_$(TOP_LEVEL))) \
 		$(addprefix --partition ,$(LAYOUT_PARTITIONS_$(TOP_LEVEL))) --out $(TOP_DIR)/floorplan
@@ -46,7 +47,8 @@ top-final:
 	$(MAKE) --no-print-directory top-picture
 
 # Timing repair on the extracted layout as the variant eco, whose final views replace the flow's.
-# It is run by hand where the routed top misses hold, because its reroute can leave the west region unrouted.
+# It repairs only where the routed top fails. Its reroute once left the west region unrouted, so a
+# repaired top needs the sign-off routing check before it counts.
 TOP_ECO := $(call level_variant,$(TOP_LEVEL),eco)
 top-eco:
 	mkdir -p $(TOP_ECO)
@@ -130,7 +132,19 @@ ir-total:
 	python3 scripts/ir_total.py --top $(FLAT_SIGNOFF)/$(TOP_LEVEL)/report.json \
 		$(foreach level,$(IR_LEVELS),--partition $(FLAT_SIGNOFF)/$(level)/report.json)
 
-# Bad inputs that the flat timing, clock report and drop total must refuse
+# Bump feed points of the drop analysis, from the routed top's M9 straps
+BUMP_SOURCES := signoff/$(TOP_LEVEL).power.toml
+BUMP_DEF ?= $(TOP_DIR)/final.def
+
+.PHONY: bump-sources bump-sources-check
+
+bump-sources:
+	python3 scripts/bump_sources.py --def $(BUMP_DEF) --out $(BUMP_SOURCES)
+
+bump-sources-check:
+	python3 scripts/bump_sources.py --def $(BUMP_DEF) --out $(BUMP_SOURCES) --check
+
+# Bad inputs that the flat timing, clock report, drop total and bump points must refuse
 TOP_CASES := build/flat/cases
 test-top-scripts:
 	mkdir -p $(TOP_CASES)
@@ -146,4 +160,8 @@ test-top-scripts:
 	! python3 scripts/ir_total.py --top tests/cases/top/ir_top_over.json \
 		--partition tests/cases/top/ir_partition.json > $(TOP_CASES)/ir.log
 	grep -q "ir_total: VDD: FAIL" $(TOP_CASES)/ir.log
-	@echo "test-top-scripts: 3 passed, 0 failed"
+	@echo "test-top-scripts: bump points that no longer match the grid"
+	! python3 scripts/bump_sources.py --def tests/cases/top/bump_grid.def --out tests/cases/top/bump_stale.toml \
+		--check > $(TOP_CASES)/bump.log
+	grep -q "bump_sources: FAIL: .* differs" $(TOP_CASES)/bump.log
+	@echo "test-top-scripts: 4 passed, 0 failed"

@@ -1,70 +1,12 @@
 # Strip top
-include = "signoff/huia_acc.limits.toml"
+# The bump feed points are generated from the routed grid
+include = ["signoff/huia_acc.limits.toml", "signoff/huia_acc.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/huia_acc/synth.v"
 def = "build/layout/huia_acc/final.def"
 gds = "build/layout/huia_acc/final.gds"
-
-# Bumps on a 40 um pitch in rows 40 um apart, VDD and VSS alternating, each over an M9 strap of its own rail.
-# Each bump feeds its strap at three points along the 16 um of its pad.
-[power]
-sources.VDD = [
-  ["M9", 17.08, 11.24], ["M9", 17.08, 17.24], ["M9", 17.08, 23.24],
-  ["M9", 17.08, 91.24], ["M9", 17.08, 97.24], ["M9", 17.08, 103.24],
-  ["M9", 57.08, 51.24], ["M9", 57.08, 57.24], ["M9", 57.08, 63.24],
-  ["M9", 97.08, 11.24], ["M9", 97.08, 17.24], ["M9", 97.08, 23.24],
-  ["M9", 97.08, 91.24], ["M9", 97.08, 97.24], ["M9", 97.08, 103.24],
-  ["M9", 137.08, 51.24], ["M9", 137.08, 57.24], ["M9", 137.08, 63.24],
-  ["M9", 177.08, 11.24], ["M9", 177.08, 17.24], ["M9", 177.08, 23.24],
-  ["M9", 177.08, 91.24], ["M9", 177.08, 97.24], ["M9", 177.08, 103.24],
-  ["M9", 217.08, 51.24], ["M9", 217.08, 57.24], ["M9", 217.08, 63.24],
-  ["M9", 257.08, 11.24], ["M9", 257.08, 17.24], ["M9", 257.08, 23.24],
-  ["M9", 257.08, 91.24], ["M9", 257.08, 97.24], ["M9", 257.08, 103.24],
-  ["M9", 297.08, 51.24], ["M9", 297.08, 57.24], ["M9", 297.08, 63.24],
-  ["M9", 337.08, 11.24], ["M9", 337.08, 17.24], ["M9", 337.08, 23.24],
-  ["M9", 337.08, 91.24], ["M9", 337.08, 97.24], ["M9", 337.08, 103.24],
-  ["M9", 377.08, 51.24], ["M9", 377.08, 57.24], ["M9", 377.08, 63.24],
-  ["M9", 417.08, 11.24], ["M9", 417.08, 17.24], ["M9", 417.08, 23.24],
-  ["M9", 417.08, 91.24], ["M9", 417.08, 97.24], ["M9", 417.08, 103.24],
-  ["M9", 457.08, 51.24], ["M9", 457.08, 57.24], ["M9", 457.08, 63.24],
-  ["M9", 497.08, 11.24], ["M9", 497.08, 17.24], ["M9", 497.08, 23.24],
-  ["M9", 497.08, 91.24], ["M9", 497.08, 97.24], ["M9", 497.08, 103.24],
-  ["M9", 537.08, 51.24], ["M9", 537.08, 57.24], ["M9", 537.08, 63.24],
-  ["M9", 577.08, 11.24], ["M9", 577.08, 17.24], ["M9", 577.08, 23.24],
-  ["M9", 577.08, 91.24], ["M9", 577.08, 97.24], ["M9", 577.08, 103.24],
-  ["M9", 617.08, 51.24], ["M9", 617.08, 57.24], ["M9", 617.08, 63.24],
-  ["M9", 657.08, 11.24], ["M9", 657.08, 17.24], ["M9", 657.08, 23.24],
-  ["M9", 657.08, 91.24], ["M9", 657.08, 97.24], ["M9", 657.08, 103.24],
-]
-sources.VSS = [
-  ["M9", 21.08, 51.24], ["M9", 21.08, 57.24], ["M9", 21.08, 63.24],
-  ["M9", 61.08, 11.24], ["M9", 61.08, 17.24], ["M9", 61.08, 23.24],
-  ["M9", 61.08, 91.24], ["M9", 61.08, 97.24], ["M9", 61.08, 103.24],
-  ["M9", 101.08, 51.24], ["M9", 101.08, 57.24], ["M9", 101.08, 63.24],
-  ["M9", 141.08, 11.24], ["M9", 141.08, 17.24], ["M9", 141.08, 23.24],
-  ["M9", 141.08, 91.24], ["M9", 141.08, 97.24], ["M9", 141.08, 103.24],
-  ["M9", 181.08, 51.24], ["M9", 181.08, 57.24], ["M9", 181.08, 63.24],
-  ["M9", 221.08, 11.24], ["M9", 221.08, 17.24], ["M9", 221.08, 23.24],
-  ["M9", 221.08, 91.24], ["M9", 221.08, 97.24], ["M9", 221.08, 103.24],
-  ["M9", 261.08, 51.24], ["M9", 261.08, 57.24], ["M9", 261.08, 63.24],
-  ["M9", 301.08, 11.24], ["M9", 301.08, 17.24], ["M9", 301.08, 23.24],
-  ["M9", 301.08, 91.24], ["M9", 301.08, 97.24], ["M9", 301.08, 103.24],
-  ["M9", 341.08, 51.24], ["M9", 341.08, 57.24], ["M9", 341.08, 63.24],
-  ["M9", 381.08, 11.24], ["M9", 381.08, 17.24], ["M9", 381.08, 23.24],
-  ["M9", 381.08, 91.24], ["M9", 381.08, 97.24], ["M9", 381.08, 103.24],
-  ["M9", 421.08, 51.24], ["M9", 421.08, 57.24], ["M9", 421.08, 63.24],
-  ["M9", 461.08, 11.24], ["M9", 461.08, 17.24], ["M9", 461.08, 23.24],
-  ["M9", 461.08, 91.24], ["M9", 461.08, 97.24], ["M9", 461.08, 103.24],
-  ["M9", 501.08, 51.24], ["M9", 501.08, 57.24], ["M9", 501.08, 63.24],
-  ["M9", 541.08, 11.24], ["M9", 541.08, 17.24], ["M9", 541.08, 23.24],
-  ["M9", 541.08, 91.24], ["M9", 541.08, 97.24], ["M9", 541.08, 103.24],
-  ["M9", 581.08, 51.24], ["M9", 581.08, 57.24], ["M9", 581.08, 63.24],
-  ["M9", 621.08, 11.24], ["M9", 621.08, 17.24], ["M9", 621.08, 23.24],
-  ["M9", 621.08, 91.24], ["M9", 621.08, 97.24], ["M9", 621.08, 103.24],
-  ["M9", 661.08, 51.24], ["M9", 661.08, 57.24], ["M9", 661.08, 63.24],
-]
 
 # Hardened partitions, with the views that their layouts write
 [[macro]]
