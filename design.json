@@ -81,7 +81,8 @@
       "+test=end_slices",
       "+test=registers",
       "+test=collisions",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=read_clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,8 +10,8 @@ review, DR-14 to DR-18 from the review of the changes it caused, DR-19 to
 DR-27 were found while the specification was written, and DR-28 while the
 protocol was modelled.
 
-Bench runs are named by their ``+test`` value, as in the interface
-specification.
+Bench runs are named by their ``+test`` value (``make bench`` runs them all),
+and ``make drain-bench`` runs the drain's own testbench.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +289,12 @@ specification.
        The free of the older band was dropped, so its slot was never freed
        and every core stopped on its ``done`` bits.
      - medium
-     - The older band's free is held for one cycle and sent after the
-       newer one, so both slots are freed.
-     - none yet: no bench run delays a response that long
+     - When both finish together, the free of the band in parameter set 0
+       is held for one cycle and sent after the other, so both slots are
+       freed.
+     - ``make drain-bench`` (``tb/acc_drain_tb.sv``): drain control alone
+       with both bands finishing in one cycle, both slots freed. Through the
+       drain's ports the case cannot occur, because credits return in
+       request order and a held response of the older band stops the newer
+       band after 15 requests. That bench holds the response and checks
+       every free and write.

@@ -207,7 +207,8 @@ Counterexamples
 ---------------
 
 Each counterexample below was found by a model or by a copy of it with one
-rule broken on purpose. Each one is a case for the top-level testbench.
+rule broken on purpose. Each one is a case for the top-level testbench, named
+by its ``+test`` run.
 
 .. list-table::
    :header-rows: 1
@@ -221,51 +222,68 @@ rule broken on purpose. Each one is a case for the top-level testbench.
      - ``u_slice2``'s core sends bands 0, 1 and 2 in three cycles. Band 0's
        local token is still in the pipeline when band 2 passes the head, and
        band 2's token is counted for band 0.
-     - A core sends bands n to n+4 without a gap, done beat to own, east and
-       west in turn. Band n+4 must wait for the slot free of band n.
+     - ``collisions``: a done beat followed in the next cycle by the next
+       band's beats for the same slot, to the own slice and over each link.
+       The next band must wait for the slot free.
    * - 2, commit when leaving the FIFO head
      - Ownership, read-clear while a beat is pending (10,913 states)
      - The three tokens of ``u_slice1`` commit as their items leave the
        FIFO heads, the band is released and word 0 is read-cleared while
        the two border beats to it are still in the pipeline.
-     - Three completing done beats for one word of ``u_slice1`` in one
-       cycle. The drained word must hold all three.
+     - ``read_clear``: three done beats for word 44 of ``u_slice1`` taken in
+       one cycle, and three timed to commit in one cycle. The drained words
+       must hold them all. At full size the first read-clear comes at least
+       8 cycles after the release, while a beat that has left its FIFO head
+       is written within 2, so no run fails with this rule broken.
    * - 3, free on the last word's response
      - Order, read-clear of another band (14,152 states)
      - Word 1 of a band of ``u_slice2`` is read-cleared first and frees the
        slot, then word 0 is read-cleared as part of the next band.
-     - Keep bank 0 busy while a band drains so that word 0 answers last,
-       and start the next band of the slot at once.
+     - ``read_clear``: core 2 writes bank 0 of ``u_slice2`` in every cycle
+       while a band of slot 1 drains, so the bank's last words are
+       read-cleared after word 127 has answered. Core 3's next band of the
+       slot waits at the east FIFO head with beats for those words. Both
+       bands must be drained intact. Word 0 itself cannot answer last at
+       full size, because a drain read waits at most about 8 cycles.
    * - 4, tied-off credit input at 0
      - Deadlock (4,414,269 states, trace of 76 steps)
      - The end slices' outer counters reach 0 after two token copies. The
        third band of ``u_slice0``'s core never leaves the router, so no
        band of slot 0 is released again.
-     - More than 8 bands per slot on the end slices with token copies past
-       the strip ends. The testbench fails on a time-out.
+     - ``end_slices``: 11 bands in slot 0 of every slice with token copies
+       and beats past the strip ends. The testbench fails on a time-out.
    * - 5, no forward path
      - Data, read-clear returns another value (151,552 states)
      - A read-clear of a row enters stage B right behind a write of that
        row and returns the sum without it.
-     - Beats to one word in two consecutive cycles (local then west, local
-       then local), and a read-clear right after a beat.
+     - ``collisions``: beats to one word in consecutive cycles (local then
+       west, local then local). ``read_clear``: a read-clear right behind a
+       beat of a source that ``EXPECT`` does not count.
    * - 5, forward register loaded by adds only
      - Data, read-clear returns another value (289,481 states)
      - Two read-clears of one row follow each other, and the second returns
        the pre-clear sum.
-     - An operation on a word in the cycle right after its read-clear.
+     - ``read_clear``: with ``EXPECT`` of ``u_slice1`` at 2, core 1 adds to
+       word 8 in every cycle while the band is drained, so a beat follows
+       the read-clear of its row. The word's two bands must add up to every
+       beat exactly once. Two read-clears of one row cannot follow each
+       other at full size.
    * - 6, border item behind the local beat
      - Starvation, a head waits 8 cycles (8,604,787 states)
      - A west beat waits while the local core writes the bank in every
        cycle.
-     - ``core1`` writes one bank of ``u_slice1`` every cycle while ``core0``
-       sends a beat there. The testbench reports the border beat's wait.
+     - ``collisions``: ``core1`` writes bank 1 of ``u_slice1`` in every
+       cycle while ``core0`` sends 12 beats there, and the same on the other
+       slices. The border beats must pass within 500 cycles of a hammer of
+       1,000. The wait itself is not measured at the ports.
    * - 7, drain port turn lost to the bank's arbiter
      - Starvation, a head waits 8 cycles (7,169,977 states)
      - The drain read gets the port's turn while local or aged border items
        hold the bank, and the next turn comes 3 cycles later.
-     - One released band while the bank is kept busy from the core and both
-       links. Word 0 must be read within 8 cycles of reaching the bank.
+     - ``collisions``: every core writes one bank of its slice in every cycle
+       while the bands of slot 1 drain, bank by bank. The bands must be
+       written before the 1,200 beats end. The bank is kept busy from the
+       core only, and the 8-cycle bound is not measured at the ports.
 
 You can repeat these runs from copies of the models with the rule changed.
 Each run takes under 200 s.

@@ -1,6 +1,6 @@
 # Verification scripts
 
-.PHONY: instance-coverage coverage-proofs scan-shift x-check
+.PHONY: instance-coverage coverage-proofs scan-shift x-check drain-bench
 
 VERIF_BUILD := build/verif
 PROOF_BUILD := build/proofs/coverage
@@ -55,3 +55,15 @@ x-check:
 	$(PYTHON) scripts/x_reset_check.py $(addprefix --model ,$(X_CHECK_MODELS) tb/models/icg_cell.sv) \
 		$(addprefix --netlist ,$(X_CHECK_NETLISTS)) $(addprefix --macro-model ,$(X_CHECK_MODELS)) \
 		--sim '$(SIM_RTL_JOB)' --netlist-sim '$(SIM_NETLIST_JOB)' --out $(VERIF_BUILD)/x_check
+
+# Run the drain's unit bench: two bands in flight finishing together, and their slot frees
+DRAIN_BENCH_DIR := $(VERIF_BUILD)/drain_bench
+DRAIN_BENCH_FILES = $(RTL_COMMON) $(RTL_DRAIN) tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
+	tb/models/icg_cell.sv tb/huia_tb_pkg.sv tb/acc_drain_tb.sv
+
+drain-bench:
+	mkdir -p $(DRAIN_BENCH_DIR)
+	$(SIM_RUN) $(DRAIN_BENCH_FILES) --top acc_drain_tb --seed 1 +seed=1 > $(DRAIN_BENCH_DIR)/run.log 2>&1 \
+		|| { tail -n 20 $(DRAIN_BENCH_DIR)/run.log; exit 1; }
+	grep -h "^\[acc_drain\]\|BENCH" $(DRAIN_BENCH_DIR)/run.log
+	tail -n 1 $(DRAIN_BENCH_DIR)/run.log | grep -qx "BENCH PASS"
