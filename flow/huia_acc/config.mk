@@ -98,6 +98,9 @@ export HOLD_SLACK_MARGIN = 20
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/top_channel_overflow.tcl
 
+# ECO on the routed top: setup slack that the stage aims at where it takes hold buffers off a path
+export ECO_SETUP_MARGIN = 10
+
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis.
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/top_final_rc.tcl

@@ -49,12 +49,70 @@ if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Repair on the extracted parasitics, then legalize moving only new and resized cells
+  # Take hold buffers off paths that miss setup, until each has ECO_SETUP_MARGIN and as far as hold allows.
+  # The global route's hold repair can stack buffers on a port path that the extracted layout does not need.
+  proc path_delays { path } {
+    set delays [dict create]
+    set previous ""
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set inst [[get_property $point pin] instance]
+      if { $inst ne "NULL" && $previous ne "" } {
+        set name [get_full_name $inst]
+        set delay [expr { $arrival - $previous }]
+        if { [dict exists $delays $name] } {
+          set delay [expr { $delay + [dict get $delays $name] }]
+        }
+        dict set delays $name $delay
+      }
+      set previous $arrival
+    }
+    return $delays
+  }
+  set removed_nets {}
+  set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+  if { $setup < 0 } {
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+      set endpoint [get_property $end endpoint]
+      set short [expr { $setup_margin - [get_property $end slack] }]
+      set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+      set spare [expr { [get_property $hold_path slack] - $::env(HOLD_SLACK_MARGIN) }]
+      set hold_delays [path_delays $hold_path]
+      set names {}
+      dict for {name gain} [path_delays $end] {
+        if { $short > 0 && [string match hold* $name] && [dict exists $hold_delays $name] &&
+             [dict get $hold_delays $name] <= $spare } {
+          lappend names $name
+          set short [expr { $short - $gain }]
+          set spare [expr { $spare - [dict get $hold_delays $name] }]
+        }
+      }
+      if { [llength $names] > 0 } {
+        foreach name $names {
+          foreach iterm [[$block findInst $name] getITerms] {
+            if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+              lappend removed_nets [[$iterm getNet] getName]
+            }
+          }
+        }
+        remove_buffers {*}$names
+        puts "ECO: took [llength $names] hold buffers off the path to [get_full_name $endpoint]: $names"
+      }
+    }
+  }
+
+  # Repair on the extracted parasitics what still fails, then legalize moving only new and resized cells
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if { $electrical > 0 } {
+    repair_design
+  }
+  if { [sta::worst_slack_cmd max] < 0 } {
+    repair_timing -setup -setup_margin 0
+  }
+  if { [sta::worst_slack_cmd min] < 0 } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -81,6 +139,12 @@ if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
       if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $removed_nets {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
