@@ -37,3 +37,21 @@ huia_acc_route_rebuild,huia_acc,cts,29.3,,20.0,,,,2026-12-25
 huia_acc_route_rebuild,huia_acc,global_route,,,,1143,,,2026-12-25
 huia_acc_route_rebuild,huia_acc,final,-8.1,-14.4,-4.3,1143,0,2027.2,2026-12-25
 huia_acc_signoff_first,huia_acc,signoff,18.6,0.0,8.1,,0,1799.7,2026-12-25
+acc_slice_route_3,acc_slice,eco,10.3,0.0,7.7,,0,,2026-12-25
+acc_slice_route_3,acc_slice,signoff,15.2,0.0,7.6,,0,3508.4,2026-12-25
+acc_drain_route_2,acc_drain,eco,20.6,0.0,8.7,,0,,2026-12-25
+acc_drain_route_2,acc_drain,signoff,28.4,0.0,7.8,,0,4005.2,2026-12-25
+acc_slice_route_4,acc_slice,eco,26.0,0.0,11.0,,0,,2026-12-25
+acc_slice_route_4,acc_slice,signoff,27.4,0.0,11.2,,0,3685.7,2026-12-25
+acc_drain_route_3,acc_drain,eco,10.2,0.0,8.6,,0,,2026-12-25
+acc_drain_route_3,acc_drain,signoff,16.3,0.0,11.8,,0,4095.5,2026-12-25
+huia_acc_route_partitions_91,huia_acc,global_route,,,,2123,,,2026-12-25
+acc_slice_route_5,acc_slice,eco,10.7,0.0,11.8,,0,,2026-12-25
+acc_slice_route_6,acc_slice,eco,12.8,0.0,8.3,,0,,2026-12-25
+acc_slice_route_6,acc_slice,signoff,14.9,0.0,10.9,,0,3664.7,2026-12-25
+acc_drain_route_4,acc_drain,eco,20.0,0.0,10.8,,0,,2026-12-25
+acc_drain_route_4,acc_drain,signoff,28.4,0.0,12.4,,0,4101.3,2026-12-25
+huia_acc_route_rebuilt,huia_acc,cts,42.9,,20.0,,,,2026-12-25
+huia_acc_route_rebuilt,huia_acc,global_route,,,,561,,,2026-12-25
+huia_acc_route_rebuilt,huia_acc,final,-25.9,-25.9,15.8,561,0,,2026-12-25
+huia_acc_route_rebuilt,huia_acc,eco,8.7,0.0,15.8,561,0,,2026-12-25

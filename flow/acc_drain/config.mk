@@ -18,8 +18,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Floorplan
 FLOOR_UTILIZATION = 56
-FLOOR_GROWTH_POINTS = 8.5
-FLOOR_HEIGHT = 97.2
+# Growth from taps, the tree and repair, taken from run acc_drain_route_3 (49.3% at the floorplan, 57.1% routed)
+FLOOR_GROWTH_POINTS = 7.6
+FLOOR_HEIGHT = 94.77
 FLOOR_MARGIN = 1.08
 LINK_PIN_PITCH = 1
 TABLE_CORRIDOR = 4.32
@@ -67,7 +68,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_finish.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a partition some 5 ps worse than its own run, so the margin covers that
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route_layers.tcl

@@ -18,8 +18,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Floorplan
 FLOOR_UTILIZATION = 52
-FLOOR_GROWTH_POINTS = 8.5
-FLOOR_HEIGHT = 97.2
+# Growth from taps, the tree and repair, taken from run acc_slice_route_4 (47.8% at the floorplan, 53.7% routed)
+FLOOR_GROWTH_POINTS = 5.8
+FLOOR_HEIGHT = 94.77
 FLOOR_MARGIN = 1.08
 BANK_CHANNEL = 14
 SOUTH_BAND = 5.4
@@ -70,7 +71,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_finish.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a partition some 5 ps worse than its own run, so the margin covers that
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route_layers.tcl
