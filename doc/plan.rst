@@ -900,6 +900,40 @@ The top's own 12,000 cells (about 1,400 flops, and 1,300 um2 before growth
 at 0.075 um2 for each other cell) fit in the west region and the four
 vertical channels (4,580 um2) at under 40%.
 
+As built
+--------
+
+The first synthesis replaced these estimates. ``flow/floorplan.py`` sizes
+each partition from its synthesized cells and macros at the target less the
+growth that its last routed run measured, and the top from the partitions'
+views. The partitions are 94.77 um tall (343 rows), which keeps the strip at
+6:1 and leaves the slice wide enough for the 128 response pins on its south
+edge at 16 tracks each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Growth planned (points)
+     - Utilization, routed
+     - Run
+   * - ``acc_slice``
+     - 127.0 x 94.77
+     - 5.8
+     - 51.6%
+     - ``acc_slice_route_6``
+   * - ``acc_drain``
+     - 95.9 x 94.77
+     - 7.6
+     - see ``runs/partition_utilization.rst``
+     - ``acc_drain_route_4``
+   * - ``huia_acc``
+     - 675.2 x 112.05 (6.03:1)
+     -
+     -
+     - ``huia_acc_route_rebuilt``
+
 Channels
 --------
 
@@ -1150,5 +1184,11 @@ Protocol model
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At freeze the outline and die area join the
-sign-off limits, and coverage joins the checks.
+The RTL is frozen at commit ``bafb5de``. The layouts, sign-off runs and own
+checks that followed it called for no change to ``rtl/``: their faults lay in
+the layout flow (a stale copy of the top netlist), in the testbench (the
+assertions before the first reset) and in the floorplan sizes. From the
+freeze on, CI runs the coverage check with the testbench, and a change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit. The outlines above are the ones that the sign-off limits take at
+freeze.

@@ -55,3 +55,4 @@ huia_acc_route_rebuilt,huia_acc,cts,42.9,,20.0,,,,2026-12-25
 huia_acc_route_rebuilt,huia_acc,global_route,,,,561,,,2026-12-25
 huia_acc_route_rebuilt,huia_acc,final,-25.9,-25.9,15.8,561,0,,2026-12-25
 huia_acc_route_rebuilt,huia_acc,eco,8.7,0.0,15.8,561,0,,2026-12-25
+huia_acc_signoff_rebuilt,huia_acc,signoff,38.3,0.0,15.0,,0,1832.1,2026-12-25
