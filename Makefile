@@ -66,6 +66,9 @@ $(SYNTH_DIR)/huia_acc/synth.v: $(call stamp,synth_huia_acc)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) huia_acc $(SYNTH_DIR)/huia_acc 4 2>&1 | tee $(SYNTH_DIR)/huia_acc.log
 
+# The layout flow names the netlists by their full paths
+$(abspath $(SYNTH_DIR))/%/synth.v: $(SYNTH_DIR)/%/synth.v ;
+
 # Drain at five lanes, for the cell count only
 synth-drain5: $(SYNTH_DIR)/acc_drain_lanes5/synth.v
 
