@@ -98,8 +98,13 @@ export HOLD_SLACK_MARGIN = 20
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/top_channel_overflow.tcl
 
-# ECO on the routed top: setup slack that the stage aims at where it takes hold buffers off a path
-export ECO_SETUP_MARGIN = 10
+# ECO on the routed top. Flat timing reads setup on the core ports some 28 ps worse, and hold from an input
+# port to a partition pin some 25 ps worse, than the top on the partitions' views (run huia_acc_route_rebuilt),
+# so the stage leaves that much more on those paths.
+export ECO_SETUP_MARGIN = 40
+export ECO_PORT_HOLD_MARGIN = 35
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_BUFFER_PS = 11
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis.

@@ -40,7 +40,29 @@ report_state before
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+set port_hold_margin [expr { [info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0 }]
+
+# Find input ports whose hold at a partition pin is under their margin
+set slow_ports {}
+if { $port_hold_margin > 0 } {
+  foreach port [get_ports -filter "direction == input"] {
+    set path [lindex [find_timing_paths -path_delay min -from $port] 0]
+    if { $path eq "" || [get_property $path slack] >= $port_hold_margin } {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    set inst [$endpoint instance]
+    if { $inst ne "NULL" && [[$block findInst [get_full_name $inst]] getMaster] ne "NULL" &&
+         [[[$block findInst [get_full_name $inst]] getMaster] isBlock] } {
+      lappend slow_ports [list $port $endpoint [get_property $path slack]]
+    }
+  }
+}
+set tight [llength [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin]]
+puts "ECO: [llength $slow_ports] input ports under $port_hold_margin ps of hold at a partition pin,\
+$tight paths under $setup_margin ps of setup."
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $slow_ports] == 0 && $tight == 0 } {
   puts "ECO: no violations, the routed layout is kept as it is."
 } else {
   # Note every cell's master and place, so that changed nets can be found
@@ -70,9 +92,8 @@ if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
     return $delays
   }
   set removed_nets {}
-  set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
-  if { $setup < 0 } {
-    foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  if { $tight > 0 } {
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
       set endpoint [get_property $end endpoint]
       set short [expr { $setup_margin - [get_property $end slack] }]
       set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
@@ -99,6 +120,38 @@ if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
         puts "ECO: took [llength $names] hold buffers off the path to [get_full_name $endpoint]: $names"
       }
     }
+  }
+
+  # Delay the slow input ports in front of their partition pins, where setup leaves room.
+  # The partitions' views read hold at their pins some 25 ps better than flat timing does, and the top's
+  # margin alone does not cover that.
+  set added 0
+  foreach entry $slow_ports {
+    lassign $entry port endpoint slack
+    set setup_path [lindex [find_timing_paths -path_delay max -from $port] 0]
+    set count [expr { int(ceil(($port_hold_margin - $slack) / $::env(ECO_HOLD_BUFFER_PS))) }]
+
+    # Count each buffer three times over at the slow corner
+    if { $setup_path ne "" } {
+      set room [expr { int(floor(([get_property $setup_path slack] - $setup_margin) / (3 * $::env(ECO_HOLD_BUFFER_PS)))) }]
+      if { $room < $count } {
+        puts "ECO: [get_full_name $port] gets [expr { max($room, 0) }] of $count hold buffers, since setup leaves no more room"
+        set count $room
+      }
+    }
+    for { set index 0 } { $index < $count } { incr index } {
+      set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list [get_full_name $endpoint]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_$added]
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+          lappend removed_nets [[$iterm getNet] getName]
+        }
+      }
+      incr added
+    }
+  }
+  if { $added > 0 } {
+    puts "ECO: put $added hold buffers in front of partition pins of [llength $slow_ports] input ports"
   }
 
   # Repair on the extracted parasitics what still fails, then legalize moving only new and resized cells
