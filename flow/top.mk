@@ -132,6 +132,23 @@ ir-total:
 	python3 scripts/ir_total.py --top $(FLAT_SIGNOFF)/$(TOP_LEVEL)/report.json \
 		$(foreach level,$(IR_LEVELS),--partition $(FLAT_SIGNOFF)/$(level)/report.json)
 
+# Drop of the top's grid with each partition drawing along its supply stripes. The centre load,
+# which is how the sign-off attaches a partition, must first come within 15% of the sign-off's figure.
+GRID_DROP = python3 scripts/grid_drop.py --def $(FLAT_SIGNOFF)/$(TOP_LEVEL)/layout/final.def \
+	$(foreach level,$(IR_LEVELS),--lef $(LAYOUT_BUILD)/$(level)/abstract/$(level).lef) \
+	--signoff-ir $(FLAT_SIGNOFF)/$(TOP_LEVEL)/ir --report $(FLAT_SIGNOFF)/$(TOP_LEVEL)/report.json
+
+.PHONY: grid-drop
+grid-drop:
+	$(GRID_DROP) --power signoff/$(TOP_LEVEL).power.toml --load centre --calibrate 15
+	$(GRID_DROP) --power signoff/$(TOP_LEVEL).power.toml --load spread --json $(FLAT_REPORTS)/grid_drop.json
+
+# Drop total with the top's share from grid-drop
+.PHONY: ir-total-grid
+ir-total-grid: grid-drop
+	python3 scripts/ir_total.py --top $(FLAT_SIGNOFF)/$(TOP_LEVEL)/report.json --top-grid $(FLAT_REPORTS)/grid_drop.json \
+		$(foreach level,$(IR_LEVELS),--partition $(FLAT_SIGNOFF)/$(level)/report.json)
+
 # Bump feed points of the drop analysis, from the routed top's M9 straps
 BUMP_SOURCES := signoff/$(TOP_LEVEL).power.toml
 BUMP_DEF ?= $(TOP_DIR)/final.def
@@ -164,4 +181,7 @@ test-top-scripts:
 	! python3 scripts/bump_sources.py --def tests/cases/top/bump_grid.def --out tests/cases/top/bump_stale.toml \
 		--check > $(TOP_CASES)/bump.log
 	grep -q "bump_sources: FAIL: .* differs" $(TOP_CASES)/bump.log
-	@echo "test-top-scripts: 4 passed, 0 failed"
+	@echo "test-top-scripts: grid drop fed from one bump at the west end"
+	! $(GRID_DROP) --power tests/cases/top/grid_one_bump.toml --rail VDD > $(TOP_CASES)/grid.log
+	grep -q "grid_drop: VDD: FAIL: .* spread load" $(TOP_CASES)/grid.log
+	@echo "test-top-scripts: 5 passed, 0 failed"

@@ -28,12 +28,19 @@ def rail_drops(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, help="the top's report.json")
+    parser.add_argument("--top-grid", help="the top's drops from scripts/grid_drop.py --json, in place of the report's")
     parser.add_argument("--partition", action="append", required=True, help="a partition's report.json")
     parser.add_argument("--limit", type=float, default=3.0, help="drop per rail in percent")
     args = parser.parse_args()
 
     try:
         top = rail_drops(args.top)
+        if args.top_grid:
+            grid = json.loads(Path(args.top_grid).read_text())
+            if set(grid.get("drop_pct", {})) != set(top):
+                raise ValueError(f"{args.top_grid} does not give a drop for each of the rails {sorted(top)}")
+            print(f"ir_total: the top's drops come from {args.top_grid} ({grid.get('load')} load)")
+            top = {rail: float(value) for rail, value in grid["drop_pct"].items()}
         partitions = {path: rail_drops(path) for path in args.partition}
     except (OSError, ValueError) as error:
         print(f"ir_total: FAIL: {error}")
