@@ -35,16 +35,16 @@ huia_acc,bench_border_latency_cycles,6
 huia_acc,bench_psum_beats_per_cycle,4
 huia_acc,bench_release_latency_cycles,24
 huia_acc,bench_results_per_cycle,4
-huia_acc,cell_area_um2,1832.09
+huia_acc,cell_area_um2,1853.47
 huia_acc,core_area_um2,73962.1
 huia_acc,die_area_um2,75658
 huia_acc,excepted_endpoints,364
 huia_acc,exceptions,22
-huia_acc,hold_slack_ns,0.014996
+huia_acc,hold_slack_ns,0.016639
 huia_acc,max_delays_ns,16.813
 huia_acc,period_ns,0.937
-huia_acc,power_mw,329.107
-huia_acc,setup_slack_ns,0.03827
+huia_acc,power_mw,329.185
+huia_acc,setup_slack_ns,0.060167
 huia_acc,synth_cells,3610
 huia_acc,timed_endpoints,9658
-huia_acc,wire_length_um,270094
+huia_acc,wire_length_um,270249
