@@ -57,8 +57,8 @@ level's parasitics, the partitions' with the instance path of every copy.
 Outline and pins
 ================
 
-The strip is a 6:1 rectangle of about 656 x 108 um (a first-cut size, which
-the README updates from the layout). The top routes to M7. M8 and M9 carry
+The strip is a rectangle of 675.216 x 112.05 um (6.03:1), with partitions
+94.77 um tall. The top routes to M7. M8 and M9 carry
 power only, so you may route over the strip on M8 and above only where the
 abstract leaves room between the power straps.
 
@@ -173,10 +173,12 @@ for AHB-Lite, with loads of 5 fF (10 fF on AHB).
 Power
 =====
 
-Connect VDD and VSS to the strip's M9 straps from bumps on a 40 um pitch.
-The strip's static IR drop of 3% per rail (2% in its top grid and 1% in each
-partition) is counted from the bumps, so any drop above M9 belongs to the
-cluster. The accumulator macros were counted at 3 mW each and the table macro
+Connect VDD and VSS to the strip's M9 straps from bumps on a 40 um pitch,
+VDD and VSS alternating in both directions from (20, 17.24) um, each a 16 um
+pad over the M9 straps of its rail (``signoff/huia_acc.power.toml`` lists the
+feed points). The strip's static IR drop of 3% per rail (2% in its top grid
+and 1% in each partition) is counted from the bumps, so any drop above M9
+belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
 Scan

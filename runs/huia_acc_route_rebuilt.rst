@@ -91,8 +91,53 @@ width. The item stays open as a fault of the tool in ``signoff/pending``,
 and ``make grid-drop`` stands in with the partitions' current spread over
 their pins.
 
+Port margins for flat timing
+----------------------------
+
+Flat timing across both levels (``make flat-timing``, each level's netlist
+and sign-off SPEF) failed on this layout where the top on the partitions'
+views passed::
+
+   flat_timing: FAIL: func slow setup: WNS -22.3 ps, TNS -22.3 ps
+   flat_timing: FAIL: func fast hold: WNS -7.3 ps, TNS -17.1 ps
+
+The setup miss was ``core2_ready`` behind seven more stacked hold buffers,
+and the hold misses were ``spad_ready`` into the drain's skid stage
+(-7.3 ps) and 17 ``core0_data`` inputs into ``u_slice0`` (-1.0 ps at most).
+The same paths read +8.7 ps and +15.8 to +23.4 ps on the views. Flat timing
+takes the port budgets from the mean clock arrival of every register, the
+partitions' 27,000 flops among them, where the top's run takes the mean of
+the top's own flops, and the partitions' views read hold at their pins some
+25 ps better. The ECO stage now leaves those margins on the ports: it takes
+hold buffers off every path under 40 ps of setup as far as hold allows, and
+puts hold buffers in front of the partition pins of every input port under
+35 ps of hold as far as setup allows::
+
+   ECO: 283 input ports under 35 ps of hold at a partition pin, 4 paths under 40 ps of setup.
+   ECO: took 3 hold buffers off the path to core1_ready: hold14759 hold14760 hold14761
+   ECO: took 2 hold buffers off the path to core2_ready: hold14765 hold14766
+   ECO: spad_ready gets 1 of 2 hold buffers, since setup leaves no more room
+   ECO: put 299 hold buffers in front of partition pins of 283 input ports
+   ECO: rerouting 586 nets.
+   ECO after: slow setup 42.7 ps, TNS 0.0 ps, hold 47.8 ps; fast setup 245.9 ps, TNS 0.0 ps, hold 17.2 ps
+
+===================================  =================  ================
+Figure                               Before (rebuilt)   After (ports)
+===================================  =================  ================
+Sign-off setup, SS (ps)              +38.3              +60.2
+Sign-off hold, FF (ps)               +15.0              +16.6
+Flat setup, SS (ps)                  -22.3              +14.8
+Flat hold, FF (ps)                   -7.3               +5.0
+Cell area (um2)                      1,832.1            1,853.5
+===================================  =================  ================
+
+The sign-off figures after the ECO come from a run of the sign-off's timing,
+bench, size, layout, power and constraint checks (``--only``, recorded); the
+whole run on this layout is the one that ``make signoff`` makes.
+
 What went unchecked
 -------------------
 
-The top's flat timing and the project's other own checks were not run on
-this layout in this record; ``make signoff`` runs them.
+Flat timing rests on one extraction per level with the rules of the
+sign-off run. The run that set the ECO's margins measured them on this one
+layout, so they are margins for it and are not derived.

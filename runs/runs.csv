@@ -56,3 +56,7 @@ huia_acc_route_rebuilt,huia_acc,global_route,,,,561,,,2026-12-25
 huia_acc_route_rebuilt,huia_acc,final,-25.9,-25.9,15.8,561,0,,2026-12-25
 huia_acc_route_rebuilt,huia_acc,eco,8.7,0.0,15.8,561,0,,2026-12-25
 huia_acc_signoff_rebuilt,huia_acc,signoff,38.3,0.0,15.0,,0,1832.1,2026-12-25
+huia_acc_route_rebuilt,flat,final,-22.3,-22.3,-7.3,,,,2026-12-25
+huia_acc_route_ports,huia_acc,eco,42.7,0.0,17.2,561,0,,2026-12-25
+huia_acc_route_ports,huia_acc,signoff,60.2,0.0,16.6,,,1853.5,2026-12-25
+huia_acc_route_ports,flat,final,14.8,0.0,5.0,,,,2026-12-25
