@@ -60,3 +60,7 @@ huia_acc_route_rebuilt,flat,final,-22.3,-22.3,-7.3,,,,2026-12-25
 huia_acc_route_ports,huia_acc,eco,42.7,0.0,17.2,561,0,,2026-12-25
 huia_acc_route_ports,huia_acc,signoff,60.2,0.0,16.6,,,1853.5,2026-12-25
 huia_acc_route_ports,flat,final,14.8,0.0,5.0,,,,2026-12-25
+make_signoff_1,acc_slice,signoff,14.9,0.0,10.9,,0,3664.7,2026-12-25
+make_signoff_1,acc_drain,signoff,28.4,0.0,12.4,,0,4101.3,2026-12-25
+make_signoff_1,huia_acc,signoff,60.2,0.0,16.6,,0,1853.5,2026-12-25
+make_signoff_1,flat,final,14.8,0.0,5.0,,,,2026-12-25
