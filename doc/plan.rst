@@ -926,13 +926,13 @@ edge at 16 tracks each.
    * - ``acc_drain``
      - 95.9 x 94.77
      - 7.6
-     - see ``runs/partition_utilization.rst``
+     - 55.8%
      - ``acc_drain_route_4``
    * - ``huia_acc``
      - 675.2 x 112.05 (6.03:1)
      -
-     -
-     - ``huia_acc_route_rebuilt``
+     - 80.1% (partitions counted as macros)
+     - ``huia_acc_route_ports``, ``make_signoff_1``
 
 Channels
 --------
