@@ -63,3 +63,15 @@ The make ended with exit 2, because ``ir-total`` failed, as
 the clone, which lies outside the project's workspace; the runs in the
 working build pass the lock check at every level. ``runs/signoff/`` holds the
 verdict lines of the three whole runs of this make.
+
+What the runs leave open
+------------------------
+
+The top's static drop stays open as a fault of the tool (see
+``runs/huia_acc_route_rebuilt.rst``). The top's tree meets the sign-off's
+clock checks, but it does not bring the partitions' clock pins together: at
+SS they are reached at 366 ps (``u_slice2``) to 472 ps (``u_slice0``), and
+the flops across the strip at 493 to 703 ps, against 604 to 703 ps for the
+top's own flops. Setup and hold close with that spread, in flat timing too.
+The ECO stage's port margins of 40 ps and 35 ps were measured on this layout
+and are not derived.
