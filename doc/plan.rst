@@ -1121,9 +1121,12 @@ Clock structure
 
 ``clk_core`` enters on the west edge and runs east along the south channel
 on a trunk of double width and spacing. Each partition's clock pin is at the
-middle of its south edge. The top's tree balances the partition pins, with the
-insertion delay of each partition's view, against the top's own flops. The
-SRAM clock pins hang on the register tree, not on a separate macro tree.
+middle of its south edge. The top's tree is meant to balance the partition
+pins, with the insertion delay of each partition's view, against the top's
+own flops. As built it does not do so closely: at SS the partition pins are
+reached at 366 to 472 ps and the top's flops at 604 to 703 ps
+(``runs/make_signoff_1.rst``), and timing closes with that spread. The SRAM
+clock pins hang on the register tree, not on a separate macro tree.
 ``clk_fabric`` serves only the west region.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` in the ``clock_gate`` wrapper, test enable

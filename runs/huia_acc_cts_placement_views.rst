@@ -40,9 +40,11 @@ connects them.
 Clock tree
 ----------
 
-``clk_core`` enters on the west edge. The tree builder balances the
-partitions' clock pins, using the insertion delay in each partition's
-Liberty view, against the top's own flops. After the tree the constraints are
+``clk_core`` enters on the west edge. The tree builder takes the
+partitions' clock pins as sinks, with the insertion delay in each partition's
+Liberty view, beside the top's own flops. (On the routed top of
+``runs/make_signoff_1.rst`` the pins are reached 366 to 472 ps at SS, so the
+balance is coarse.) After the tree the constraints are
 read again with ``::clock_tree_built`` set, so that the port budgets follow
 the built tree, and setup and hold are repaired. The clock nets above the
 top's registers then get the rule ``CLOCK_TRUNK`` (twice the spacing on M2 to
