@@ -118,7 +118,7 @@ BENCH_TESTS := workload latency reset_core reset_fabric reset_both backpressure 
 	end_slices registers collisions random read_clear
 BENCH_DIR := build/synth/bench
 
-BENCH_FILES := tb/huia_tb_pkg.sv tb/huia_acc_tb.sv
+BENCH_FILES := tb/huia_tb_pkg.sv tb/huia_acc_tb.sv tb/bank_wait_monitor.sv
 
 bench: $(RTL_ALL) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)

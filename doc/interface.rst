@@ -570,10 +570,20 @@ which ``spad_valid`` is first 1 for the band.
        over the cases measured
      - 28
    * - ``border_latency_cycles``
-     - D + 2, where D is the done-to-first-write latency of a band of
-       ``u_slice2`` completed by a border done beat from core 1 (dest east)
-       less that of a band of ``u_slice2`` completed by a local done beat
+     - the larger of D + 2 over both links through the drain, where D is
+       the done-to-first-write latency of a band completed by a border done
+       beat (core 1 to ``u_slice2``, dest east, and core 2 to ``u_slice1``,
+       dest west) less that of a band of the receiving slice completed by a
+       local done beat
      - 8
+   * - ``border_wait_cycles_max``
+     - the most cycles that a border FIFO head, not held for a slot free,
+       loses at its bank arbiter, over every slice and bank of the run
+     - 7
+   * - ``drain_wait_cycles_max``
+     - the most cycles that a drain read loses at its bank arbiter, from the
+       slice's request register to its issue, over every slice and bank
+     - 7
    * - ``psum_beats_per_cycle``
      - beats taken at the four core ports per cycle, workload run
      - at least 4.0
@@ -583,7 +593,13 @@ which ``spad_valid`` is first 1 for the band.
 
 A local beat is written at E4 and a border beat leaves at E2, and every step
 after the commit is the same for both, so D + 2 is the border latency from
-the link output register to the bank write.
+the link output register to the bank write. The direct links (``u_slice0``
+to ``u_slice1`` and ``u_slice2`` to ``u_slice3``) are not measured.
+
+The two wait figures come from ``make bench`` only, because the monitor that
+measures them (``tb/bank_wait_monitor.sv``) is bound inside the slices. The
+sign-off's bench, gate-level and mutant runs do not bind it, so the age rules
+of the bank arbiter are not judged there by this monitor.
 
 Partition ports
 ===============

@@ -151,7 +151,9 @@ Every granted operation carries the result that a sequential bank would give
 in grant order. Stage B must produce exactly that result. A read-clear must
 return the sum since the last clear and leave zero, and every row that no
 stage holds must equal the sum of what was added since its last clear. No
-head may wait 8 cycles.
+head may wait 8 cycles. The model's assertion fires when a head that has
+already lost 8 cycles loses another, so the testbench, which fails on the 8th
+lost cycle, is one cycle stricter.
 
 What the models leave out
 -------------------------
@@ -275,7 +277,8 @@ by its ``+test`` run.
      - ``collisions``: ``core1`` writes bank 1 of ``u_slice1`` in every
        cycle while ``core0`` sends 12 beats there, and the same on the other
        slices. The border beats must pass within 500 cycles of a hammer of
-       1,000. The wait itself is not measured at the ports.
+       1,000. The testbench also counts the cycles that each border head
+       waits at its bank and fails when one reaches 8.
    * - 7, drain port turn lost to the bank's arbiter
      - Starvation, a head waits 8 cycles (7,169,977 states)
      - The drain read gets the port's turn while local or aged border items
@@ -283,7 +286,8 @@ by its ``+test`` run.
      - ``collisions``: every core writes one bank of its slice in every cycle
        while the bands of slot 1 drain, bank by bank. The bands must be
        written before the 1,200 beats end. The bank is kept busy from the
-       core only, and the 8-cycle bound is not measured at the ports.
+       core only. The testbench counts the cycles that each drain read
+       waits at its bank and fails when one reaches 8.
 
 You can repeat these runs from copies of the models with the rule changed.
 Each run takes under 200 s.
