@@ -44,29 +44,33 @@ set spad_outputs [get_ports {spad_valid spad_addr* spad_data*}]
 set_output_delay {*}$core_outside -max 375 $spad_outputs
 set_output_delay {*}$core_outside -min 0 $spad_outputs
 
-# Scan chains 0 to 19 on the core clock, half the period
+# Scan chains 0 to 21 on the core clock, half the period
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-                                 scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+                                 scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]
+                                 scan_in[21]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                                   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-                                  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+                                  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+                                  scan_out[20] scan_out[21]}]
 set_input_delay {*}$core_outside -max 469 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 469 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
-# The partitions' timing views keep a plain setup arc on scan_in, but scan_en is held at 0 here, so
-# these inputs reach no register in this mode. Shift timing is checked in its own mode; hold stays.
+# The partitions' timing views keep a plain setup arc on scan_in (chains 0 to 19), but scan_en is held
+# at 0 here, so these inputs reach no register in this mode. Shift timing is checked in its own mode; hold stays.
 set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
                                         scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
-                                        scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+                                        scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
+                                        scan_in[18] scan_in[19]}]
 
-# The partitions' chains end on their scan outputs, which the tester samples only in shift mode at 10 ns.
+# The partitions' chains (0 to 19) end on their scan outputs, which the tester samples only in shift mode at 10 ns.
 # Their views time them as data here, up to 600 um from the west edge; shift timing is checked in its mode.
 set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                                       scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-                                      scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+                                      scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]
+                                      scan_out[18] scan_out[19]}]
 
 # AHB-Lite port
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
@@ -76,11 +80,11 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 940 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan chain 20 on the fabric clock, half the period
-set_input_delay {*}$fabric_outside -max 938 [get_ports {scan_in[20]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$fabric_outside -max 938 [get_ports {scan_out[20]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
+# Scan chain 22 on the fabric clock, half the period
+set_input_delay {*}$fabric_outside -max 938 [get_ports {scan_in[22]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$fabric_outside -max 938 [get_ports {scan_out[22]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[22]}]
 
 # Asynchronous resets
 # rst_core_n is asynchronous and reaches only the core reset synchronizer. Bound it by one core period and drop its hold check.

@@ -33,18 +33,20 @@ set core_inputs [get_ports {core?_valid core?_done core?_dest* core?_addr* core?
 set core_outputs [get_ports {core?_ready spad_valid spad_addr* spad_data*}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-                                 scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+                                 scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]
+                                 scan_in[21]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                                   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-                                  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+                                  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+                                  scan_out[20] scan_out[21]}]
 set_input_delay {*}$core_outside -max 4000 [concat $core_inputs $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [concat $core_inputs $core_scan_inputs]
 set_output_delay {*}$core_outside -max 4000 [concat $core_outputs $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [concat $core_outputs $core_scan_outputs]
 
 # Fabric clock ports
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[20]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[20]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[22]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[22]}]
 set_input_delay {*}$fabric_outside -max 4000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs

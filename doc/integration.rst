@@ -162,7 +162,7 @@ What you must drive
      - from the bus on ``clk_fabric``, 940 ps at most
    * - ``scan_en``, ``test_mode``
      - 0 in functional mode, 1 in scan shift
-   * - ``scan_in[20:0]``
+   * - ``scan_in[22:0]``
      - from the tester in scan shift, 0 otherwise
 
 The outputs (``core{n}_ready``, ``spad_*``, ``ahb_hreadyout``,
@@ -184,6 +184,8 @@ at 2 mW, which are estimates.
 Scan
 ====
 
-The strip has 21 chains, each with its own pin pair on the west edge, and
-each chain stays within one partition and one clock domain. The chain map
-and the expected lengths are in the specification, section Scan structure.
+The strip has 23 chains, each with its own pin pair on the west edge (46
+scan data pins), and each chain stays within one partition and one clock
+domain. You shift chains 0 to 21 with ``clk_core`` and chain 22 with
+``clk_fabric``. The chain map and the expected lengths are in the
+specification, section Scan structure.

@@ -54,14 +54,14 @@ Top-level ports
      - 1
      -
      - test mode, 0 in ``func``
-   * - ``scan_in[20:0]``
+   * - ``scan_in[22:0]``
      - in
-     - 21
+     - 23
      - shift
      - chain inputs
-   * - ``scan_out[20:0]``
+   * - ``scan_out[22:0]``
      - out
-     - 21
+     - 23
      - shift
      - chain outputs
    * - ``core{n}_valid``
@@ -739,10 +739,10 @@ design). The ``link_west_in_*``, ``link_east_out_*``, ``link_east_in_*`` and
      - in
      - 1 each
      - as on the slice
-   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
-     - 2 each
-     - two chains
+     - 4 each
+     - four chains
    * - ``cfg_relu``
      - in
      - 1
@@ -854,9 +854,9 @@ Connections at the top
      - direct
    * - top ``scan_in`` and ``scan_out`` bits 4n to 4n+3
      - ``u_slice``\ n bits 0 to 3
-   * - bits 16 and 17
-     - ``u_drain`` bits 0 and 1
-   * - bits 18 and 19, bit 20
+   * - bits 16 to 19
+     - ``u_drain`` bits 0 to 3
+   * - bits 20 and 21, bit 22
      - the top's core-domain chains, the fabric-domain chain
 
 Resets at the ports

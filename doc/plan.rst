@@ -960,7 +960,7 @@ east of it):
      - about 75
    * - Scan chains of the drain, ``u_slice2``, ``u_slice3`` and the top's
        core domain, ``scan_en``, ``test_mode``
-     - about 26
+     - about 30
    * - Clock trunk, double width and spacing
      - about 3 tracks
    * - Total
@@ -1094,7 +1094,7 @@ the routed top missed by 55 ps on ``spad_data``. At 50% the top has 94 ps,
 and the drain's flop-to-pin paths still fit in 438 ps.
 
 In the functional mode the top's constraints leave the setup of the
-partitions' scan inputs and outputs (``scan_in`` and ``scan_out`` 0 to 17)
+partitions' scan inputs and outputs (``scan_in`` and ``scan_out`` 0 to 19)
 out. The partitions' timing views keep these arcs as data, but with
 ``scan_en`` held at 0 the scan inputs reach no register's data, and the
 tester samples the scan outputs only in the shift mode, which is timed on its
@@ -1145,23 +1145,44 @@ own port on the west edge. The reset synchronizers are left out.
 
    * - Chains (top ``scan_in`` bit)
      - Level
-     - Flops per chain (estimate)
+     - Flops per chain
    * - 0 to 15 (4n to 4n+3 for ``u_slice``\ n)
      - slices, four each
-     - 1,100
-   * - 16, 17
-     - drain
-     - 2,400
-   * - 18, 19
+     - 1,406 to 1,407
+   * - 16 to 19
+     - drain, four
+     - 1,299 to 1,300
+   * - 20, 21
      - top, core domain
-     - 650
-   * - 20
+     - about 470
+   * - 22
      - top, fabric domain
-     - 100
+     - about 100
 
-The drain's chains are the longest, about 24 us of shift at 100 MHz, and set
-the shift time of the strip. In the RTL every ``scan_out`` is tied to 0 and
-``scan_in`` is unread, because the chains are stitched in the layout.
+The longest chain sets the shift length of every pattern for the whole
+strip, since all chains shift together. With two drain chains of 2,599 flops
+the drain set it at 26 us a pattern at 100 MHz. Four drain chains of about
+1,300 flops bring the longest chain to a slice's 1,407 flops (14.1 us). Each
+extra chain costs two pins, one in and one out, so the drain gains four pins
+on its south edge and the top's west edge goes from 42 to 46 scan data pins.
+
+The figure of 14.1 us holds for the four drain lanes that the design is fixed
+at. At five lanes the drain synthesizes to 5,840 flops, 1,460 a chain, and
+would again set the shift length (14.6 us).
+
+In the partitions' RTL every ``scan_out`` is tied to 0 and ``scan_in`` is
+unread. The top's RTL connects each partition's ``scan_in`` and ``scan_out``
+to its bits of the top's ports and ties off only the top's own chains 20 to
+22. The layout flow swaps in the scan flops after the floorplan
+(``flow/scripts/scan_swap.tcl``) and stitches the chains by location after
+the first global placement, in the partitions with
+``flow/scripts/scan_stitch.tcl`` and in the top with
+``flow/scripts/top_scan_stitch.tcl``.
+
+The top's own chains were numbered 18 to 20 while the drain had two chains
+and are 20 to 22 now. The top's constraints name every scan bit by list, so
+a change of the numbering must reach the port lists of both modes and the
+placement's list of unconstrained partition scan outputs.
 
 SLVT cells are at most 35% of the cells at every level.
 
@@ -1195,3 +1216,8 @@ freeze on, CI runs the coverage check with the testbench, and a change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit. The outlines above are the ones that the sign-off limits take at
 freeze.
+
+One change to ``rtl/`` followed the freeze. The drain's two scan chains held
+2,599 flops each against 1,407 in a slice chain, so they set the shift length
+of every pattern. The drain's scan ports were widened to four chains and the
+top's to 23, with no other change to the logic (see `Scan structure`_).

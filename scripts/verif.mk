@@ -44,7 +44,7 @@ scan-shift: $(SCAN_BUILD)/huia_acc.v $(SCAN_BUILD)/acc_slice.v $(SCAN_BUILD)/acc
 		--netlist $(SCAN_BUILD)/acc_slice.v --netlist $(SCAN_BUILD)/acc_drain.v \
 		--model tb/models/fakeregfile_128x64.sv --model tb/models/fakeram_256x64.sv \
 		--clock clk_core --clock clk_fabric --hold scan_en=1 --hold test_mode=1 \
-		--hold rst_core_n=1 --hold rst_fabric_n=1 --chains 21 \
+		--hold rst_core_n=1 --hold rst_fabric_n=1 --chains 23 \
 		--sim '$(SIM_NETLIST_JOB)' --out $(SCAN_BUILD)/run
 
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlists

@@ -14,7 +14,7 @@ module x_reset_check_tb;
   logic         clk_fabric = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         rst_fabric_n = 1'b0;
-  logic [20:0]  scan_out;
+  logic [22:0]  scan_out;
   logic         core_ready [4];
   logic         spad_valid;
   logic [15:0]  spad_addr;
@@ -51,7 +51,7 @@ module x_reset_check_tb;
     .rst_fabric_n (rst_fabric_n),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (21'd0),
+    .scan_in      (23'd0),
     .scan_out     (scan_out),
     .core0_valid  (1'b0),
     .core0_ready  (core_ready[0]),

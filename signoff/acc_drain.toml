@@ -53,4 +53,4 @@ load_ff = 5.0
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties scan_out low and leaves scan_in unread; the layout flow swaps in scan flops and stitches the two chains"
+reason = "the RTL ties scan_out low and leaves scan_in unread; the layout flow swaps in scan flops and stitches the four chains"

@@ -89,4 +89,4 @@ reason = "every register is a word, so the byte address bits are not decoded, an
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties the top's scan outputs low; the layout flow swaps in scan flops and stitches chains 18 to 20"
+reason = "the RTL ties the top's own scan outputs 20 to 22 low and leaves their inputs unread; the layout flow swaps in scan flops and stitches those chains, and chains 0 to 19 pass through to the partitions"

@@ -73,7 +73,7 @@ export DONT_BUFFER_PORTS = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/top_fabric_region.tcl
 export FABRIC_REGION_MARGIN = $(MACRO_ROWS_HALO_X)
 
-# Chains 18 and 19 on the core clock and 20 on the fabric clock, stitched by location
+# Chains 20 and 21 on the core clock and 22 on the fabric clock, stitched by location
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/top_scan_stitch.tcl
 
 # Reset tree, before the placement repair
@@ -82,7 +82,7 @@ export PRE_RESIZE_TCL = $(LAYOUT_SCRIPTS)/top_reset_tree.tcl
 # Placement report
 # The partitions tie their scan outputs off until the chains are stitched, so their views carry no arc to
 # these top ports.
-export PLACE_ALLOW_UNCONSTRAINED = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,scan_out[$(chain)])
+export PLACE_ALLOW_UNCONSTRAINED = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19,scan_out[$(chain)])
 
 # Clock tree
 # The tree builder's own rule on the root nets stops repair_timing (ODB-0445), so the trunk gets its rule

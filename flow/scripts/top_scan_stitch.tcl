@@ -99,8 +99,8 @@ proc band_walk { out_band back_band regions } {
   return $walk
 }
 set chains [dict create]
-dict set chains 18 [band_walk 0 1 $regions]
-dict set chains 19 [band_walk 2 3 $regions]
+dict set chains 20 [band_walk 0 1 $regions]
+dict set chains 21 [band_walk 2 3 $regions]
 
 # Order the fabric flops in a snake of columns from the scan port
 set fabric [lsort -integer -index 1 [dict get $domains clk_fabric]]
@@ -119,7 +119,7 @@ foreach column [lsort -integer [array names columns]] {
   }
   set upward [expr { !$upward }]
 }
-dict set chains 20 $walk
+dict set chains 22 $walk
 
 # Give a pin a net, creating one where it has none
 proc pin_net { block iterm name } {

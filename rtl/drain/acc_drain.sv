@@ -8,9 +8,9 @@ module acc_drain #(
   input  logic         test_mode,
   // Chains are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]   scan_in,
+  input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [1:0]   scan_out,
+  output logic [3:0]   scan_out,
 
   input  logic         cfg_relu,
   input  logic [15:0]  cfg_spad_base,
@@ -134,7 +134,7 @@ module acc_drain #(
   end
 
   assign test_enable = scan_en | test_mode;
-  assign scan_out    = 2'b00;
+  assign scan_out    = 4'b0000;
 
   // Pass the link between the inner slices
   link_station u_station (

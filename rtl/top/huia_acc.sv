@@ -6,8 +6,8 @@ module huia_acc (
   input  logic         rst_fabric_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [20:0]  scan_in,
-  output logic [20:0]  scan_out,
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out,
   input  logic         core0_valid,
   output logic         core0_ready,
   input  logic         core0_done,
@@ -427,8 +427,8 @@ module huia_acc (
     .rst_core            (rst_core),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[17:16]),
-    .scan_out            (scan_out[17:16]),
+    .scan_in             (scan_in[19:16]),
+    .scan_out            (scan_out[19:16]),
     .cfg_relu            (cfg_relu),
     .cfg_spad_base       (cfg_spad_base),
     .cfg_idle            (drain_idle),
@@ -803,12 +803,12 @@ module huia_acc (
   );
 
   // Tie off top scan outputs
-  assign scan_out[20:18] = '0;
+  assign scan_out[22:20] = '0;
 
   // Leave strip-end outputs unloaded
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in[20:18],
+  assign unused_inputs = ^{scan_in[22:20],
                            west_in_credit[0], west_out_done[0], west_out_addr[0], west_out_data[0],
                            east_in_credit[3], east_out_done[3], east_out_addr[3], east_out_data[3]};
   /* verilator lint_on UNUSEDSIGNAL */
