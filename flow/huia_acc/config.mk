@@ -89,7 +89,24 @@ export PLACE_ALLOW_UNCONSTRAINED = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 
 # after repair.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
-export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/top_cts_setup.tcl
+# The spine runs clk_core from the west edge along the south channel to a hub in the middle of the strip,
+# then along a west and an east arm with a node at each partition clock pin and in each channel. Each
+# partition pin and each group of top registers hangs on a tap of its own, and each tap is padded with
+# delay buffers until its registers reach the latest tap's arrival at SS.
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/top_clock_spine.tcl
+export CLOCK_SPINE_CLOCK = clk_core
+export CLOCK_SPINE_BUFFER = BUFx12f_ASAP7_75t_R
+export CLOCK_TAP_BUFFER = BUFx8_ASAP7_75t_R
+export CLOCK_TAP_SIZES = BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CLOCK_FEEDER_STEP = 70
+export CLOCK_TAP_GAP = 1.5
+export CLOCK_TAP_OFFSET = 2
+export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_PAD_PS = 25
+export CLOCK_MATCH_CORNER = slow
+export CLOCK_CHECK_CORNER = fast
+export CLOCK_VIEW_INSERTION = $(foreach level,acc_slice acc_drain,$(foreach corner,slow fast,\
+	$(PARTITION_VIEWS)/$(level)/abstract/$(level)_$(corner)_insertion.txt))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/top_cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -98,11 +115,11 @@ export HOLD_SLACK_MARGIN = 20
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/top_channel_overflow.tcl
 
-# ECO on the routed top. Flat timing reads setup on the core ports some 28 ps worse, and hold from an input
-# port to a partition pin some 25 ps worse, than the top on the partitions' views (run huia_acc_route_rebuilt),
-# so the stage leaves that much more on those paths.
-export ECO_SETUP_MARGIN = 40
-export ECO_PORT_HOLD_MARGIN = 35
+# ECO on the routed top. It repairs only what fails on the extracted layout, since the matched taps
+# give the top and flat timing one clock reference.
+export ECO_SETUP_MARGIN = 0
+export ECO_PORT_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PS = 11
 

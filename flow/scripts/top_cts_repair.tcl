@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# Pad the spine's taps to one arrival before any repair
+source $::env(LAYOUT_SCRIPTS)/top_clock_match.tcl
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
 

@@ -36,6 +36,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$::env(DESIGN_NAME)_$corner.spef
 read_spef $out/$::env(DESIGN_NAME)_$corner.spef
 set_clock_latency -source 0 [all_clocks]
+
+# Write the mean register insertion of each clock, which the top's clock spine adds to the pin's arrival
+set handle [open $out/$::env(DESIGN_NAME)_${corner}_insertion.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $handle [format "%s %s %s %.2f" $::env(DESIGN_NAME) $name $corner [mean_clock_arrival $name]]
+}
+close $handle
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
