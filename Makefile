@@ -144,7 +144,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v
 
 # Whole sign-off from a clean checkout: every level to GDS, one sign-off run at a time, partitions
 # first, then the project's own checks and the hand-off views. Use make -k to see every failure.
-OWN_CHECKS := flat-timing clock-report ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
+OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
 	vt-share-final $(addprefix check-floorplan-,$(LEVELS))
 
 signoff:

@@ -75,6 +75,48 @@ top-layout:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
 
+# Congestion map of the top: the router's estimate runs in the layout tool with the top's settings, and the
+# map is drawn from its gcells
+CONGESTION_DEF ?= $(TOP_DIR)/final.def
+CONGESTION_SDC ?= $(TOP_RESULTS)/6_final.sdc
+CONGESTION_DIR ?= $(TOP_DIR)/congestion
+CONGESTION_PNG ?= $(TOP_DIR)/congestion.png
+
+.PHONY: congestion-picture-$(TOP_LEVEL) channel-buses test-channel-buses
+
+congestion-picture-$(TOP_LEVEL):
+	rm -rf $(CONGESTION_DIR)
+	mkdir -p $(CONGESTION_DIR)
+	$(call layout_make,$(TOP_LEVEL),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/congestion_image.tcl \
+		RUN_LOG_NAME_STEM=congestion_image LOG_DIR=$(abspath $(CONGESTION_DIR)) \
+		LAYOUT_LEFS='$(LAYOUT_PICTURE_LEFS_$(TOP_LEVEL))' LAYOUT_DEF=$(abspath $(CONGESTION_DEF)) \
+		LAYOUT_SDC=$(abspath $(CONGESTION_SDC)) CONGESTION_DIR=$(abspath $(CONGESTION_DIR)) run) > /dev/null
+	grep -h "congestion_image: \|GRT-9010" $(CONGESTION_DIR)/congestion_image.log
+	python3 scripts/congestion_map.py --grid $(CONGESTION_DIR)/gcells.csv --partitions $(CONGESTION_DIR)/partitions.csv \
+		--report $(CONGESTION_DIR)/congestion.rpt --out $(CONGESTION_PNG)
+
+# Routed wire of the south channel and the other channels, by bus
+CHANNEL_DEF ?= $(TOP_DIR)/final.def
+CHANNEL_REPORT ?= $(TOP_DIR)/channel_buses.txt
+
+channel-buses:
+	python3 scripts/channel_buses.py --def $(CHANNEL_DEF) $(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(TOP_LEVEL))) \
+		| tee $(CHANNEL_REPORT)
+
+# Bad inputs that the channel report must refuse
+CHANNEL_CASES ?= $(TOP_CASES)
+test-channel-buses:
+	mkdir -p $(CHANNEL_CASES)
+	@echo "test-channel-buses: top without wires in the south channel"
+	! python3 scripts/channel_buses.py --def tests/cases/top/channel_no_south.def \
+		$(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(TOP_LEVEL))) > $(CHANNEL_CASES)/channel_no_south.log 2>&1
+	grep -q "channel_buses: south channel: FAIL: no wires" $(CHANNEL_CASES)/channel_no_south.log
+	@echo "test-channel-buses: a file that is no DEF"
+	! python3 scripts/channel_buses.py --def tests/cases/top/grid_one_bump.toml \
+		$(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(TOP_LEVEL))) > $(CHANNEL_CASES)/channel_not_def.log 2>&1
+	grep -q "channel_buses: FAIL: .* no DEF" $(CHANNEL_CASES)/channel_not_def.log
+	@echo "test-channel-buses: 2 passed, 0 failed"
+
 # Flat timing and clock report across the levels, from the sign-off runs' netlists and parasitics
 FLAT_SIGNOFF ?= build/signoff
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -105,9 +147,17 @@ flat_env = FLAT_TOP=$(TOP_LEVEL) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_CHECKS="$(
 # One session of a script: script, corner, mode
 flat_run = env $(call flat_env,$(2),$(3)) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/$(1).tcl \
 	> $(FLAT_REPORTS)/$(1)_$(3)_$(2).log 2>&1 || failed=1; \
-	grep -h "^$(1): [pF]\|^$(1): level\|^$(1): [a-z_0-9]* *clk" $(FLAT_REPORTS)/$(1)_$(3)_$(2).log || echo "$(1): FAIL: $(3) $(2) gave no result";
+	grep -h "^$(1): [pF]\|^$(1): level\|^$(1): group\|^$(1): .*reference\|^$(1): [a-z_0-9]* *clk" $(FLAT_REPORTS)/$(1)_$(3)_$(2).log || echo "$(1): FAIL: $(3) $(2) gave no result";
 
-.PHONY: flat-timing clock-report ir-total test-top-scripts
+# The same sessions on the top alone, with the partitions as their timing views
+view_env = $(call flat_env,$(1),$(2)) FLAT_LIBS="$(FLAT_LIBS_$(1)) $(FLAT_MACRO_LIBS) \
+	$(foreach level,acc_slice acc_drain,$(LAYOUT_BUILD)/$(level)/abstract/$(level)_$(1).lib)" \
+	FLAT_NETLISTS="$(call FLAT_NETLIST,$(TOP_LEVEL))" FLAT_SPEFS="- $(call FLAT_SPEF,$(TOP_LEVEL),$(1))" \
+	FLAT_REPORTS=$(FLAT_REPORTS)/views
+view_run = mkdir -p $(FLAT_REPORTS)/views; env $(call view_env,$(2),$(3)) $(OPENROAD_EXE) -exit -no_init \
+	-threads $(LAYOUT_THREADS) scripts/$(1).tcl > $(FLAT_REPORTS)/views/$(1)_$(3)_$(2).log 2>&1 || failed=1;
+
+.PHONY: flat-timing clock-report ir-total test-top-scripts port-groups
 
 flat-timing:
 	mkdir -p $(FLAT_REPORTS)
@@ -118,6 +168,17 @@ flat-timing:
 	$(call flat_run,flat_timing,fast,shift) \
 	exit $$failed
 
+# Port groups of the top on the partitions' views against flat timing, which must agree
+PORT_GROUP_TOLERANCE ?= 5
+port-groups: flat-timing
+	@failed=0; \
+	$(call view_run,flat_timing,slow,func) \
+	$(call view_run,flat_timing,fast,func) \
+	exit $$failed
+	python3 scripts/compare_port_groups.py --tolerance $(PORT_GROUP_TOLERANCE) \
+		--flat $(FLAT_REPORTS)/flat_timing_func_slow.log --flat $(FLAT_REPORTS)/flat_timing_func_fast.log \
+		--views $(FLAT_REPORTS)/views/flat_timing_func_slow.log --views $(FLAT_REPORTS)/views/flat_timing_func_fast.log
+
 # Latency and skew in the functional mode, one session a corner
 clock-report:
 	mkdir -p $(FLAT_REPORTS)
@@ -125,6 +186,47 @@ clock-report:
 	$(call flat_run,clock_report,slow,func) \
 	$(call flat_run,clock_report,fast,func) \
 	exit $$failed
+
+# Clock-path slew of every level, mode and corner, one session each, on the sign-off runs' layouts.
+# The partitions are read from their own runs and the top flat, each partition under its instance.
+SLEW_LEVELS ?= acc_slice acc_drain $(TOP_LEVEL)
+SLEW_MODES ?= func shift
+SLEW_CORNERS ?= SS FF TT
+SLEW_PARTITIONS ?= $(FLAT_PARTITIONS)
+SLEW_REPORTS ?= build/clock_slew
+SLEW_SDC = $(or $(SLEW_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
+SLEW_SPEF = $(FLAT_SIGNOFF)/$(1)/parasitics/$(2).spef
+SLEW_NETLISTS_acc_slice = $(call FLAT_NETLIST,acc_slice)
+SLEW_NETLISTS_acc_drain = $(call FLAT_NETLIST,acc_drain)
+SLEW_NETLISTS_$(TOP_LEVEL) = $(call FLAT_NETLIST,acc_slice) $(call FLAT_NETLIST,acc_drain) $(call FLAT_NETLIST,$(TOP_LEVEL))
+SLEW_SPEFS_acc_slice = - $(call SLEW_SPEF,acc_slice,$(1))
+SLEW_SPEFS_acc_drain = - $(call SLEW_SPEF,acc_drain,$(1))
+SLEW_SPEFS_$(TOP_LEVEL) = - $(call SLEW_SPEF,$(TOP_LEVEL),$(1)) $(foreach part,$(SLEW_PARTITIONS),\
+	$(word 1,$(subst :, ,$(part))) $(call SLEW_SPEF,$(word 2,$(subst :, ,$(part))),$(1)))
+
+# One session: level, mode, corner
+slew_log = $(SLEW_REPORTS)/clock_slew_$(1)_$(2)_$(3).log
+slew_run = env SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORTS=$(SLEW_REPORTS) \
+	SLEW_LIBS="$(call FLAT_CELL_LIBS,$(3)) $(FLAT_MACRO_LIBS)" SLEW_NETLISTS="$(SLEW_NETLISTS_$(1))" \
+	SLEW_SPEFS="$(call SLEW_SPEFS_$(1),$(3))" SLEW_SDC=$(call SLEW_SDC,$(1),$(2)) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_slew.tcl > $(call slew_log,$(1),$(2),$(3)) 2>&1 \
+	|| failed=1; \
+	grep -h "^clock_slew: [pF]" $(call slew_log,$(1),$(2),$(3)) \
+	|| { echo "clock_slew: FAIL: $(1) $(2) $(3) gave no result"; failed=1; };
+
+.PHONY: clock-slew
+clock-slew:
+	mkdir -p $(SLEW_REPORTS)
+	@failed=0; \
+	$(foreach level,$(SLEW_LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+		$(call slew_run,$(level),$(mode),$(corner))))) \
+	exit $$failed
+
+# Hold buffers of the routed top, by the kind of path that they sit on
+.PHONY: hold-buffers
+hold-buffers:
+	python3 scripts/hold_buffers.py --netlist $(call FLAT_NETLIST,$(TOP_LEVEL)) --top $(TOP_LEVEL) \
+		--partition acc_slice --partition acc_drain
 
 # Static drop per rail, the top's and the worst partition's added
 IR_LEVELS := acc_slice acc_drain
@@ -184,4 +286,26 @@ test-top-scripts:
 	@echo "test-top-scripts: grid drop fed from one bump at the west end"
 	! $(GRID_DROP) --power tests/cases/top/grid_one_bump.toml --rail VDD > $(TOP_CASES)/grid.log
 	grep -q "grid_drop: VDD: FAIL: .* spread load" $(TOP_CASES)/grid.log
-	@echo "test-top-scripts: 5 passed, 0 failed"
+	@echo "test-top-scripts: clock-path slew over a limit that no tree meets"
+	! $(MAKE) --no-print-directory clock-slew SLEW_LEVELS=$(TOP_LEVEL) SLEW_MODES=func SLEW_CORNERS=SS \
+		SLEW_SDC_$(TOP_LEVEL)_func=tests/cases/top/clock_slew_tight_func.sdc SLEW_REPORTS=$(TOP_CASES)/slew \
+		> $(TOP_CASES)/slew.log 2>&1
+	grep -q "clock_slew: FAIL: $(TOP_LEVEL) func SS: [0-9]* of [0-9]* clock pins over the limit" $(TOP_CASES)/slew.log
+	@echo "test-top-scripts: clock-path slew without clocks"
+	! $(MAKE) --no-print-directory clock-slew SLEW_LEVELS=$(TOP_LEVEL) SLEW_MODES=func SLEW_CORNERS=SS \
+		SLEW_SDC_$(TOP_LEVEL)_func=tests/cases/top/clock_no_clocks.sdc SLEW_REPORTS=$(TOP_CASES)/slew_none \
+		> $(TOP_CASES)/slew_none.log 2>&1
+	grep -q "clock_slew: FAIL: $(TOP_LEVEL) func SS: the mode defines no clock" $(TOP_CASES)/slew_none.log
+	@echo "test-top-scripts: clock-path slew with a partition's parasitics left out"
+	! $(MAKE) --no-print-directory clock-slew SLEW_LEVELS=$(TOP_LEVEL) SLEW_MODES=func SLEW_CORNERS=SS \
+		SLEW_PARTITIONS="$(filter-out u_slice3:%,$(FLAT_PARTITIONS))" SLEW_REPORTS=$(TOP_CASES)/slew_bare \
+		> $(TOP_CASES)/slew_bare.log 2>&1
+	grep -q "clock_slew: FAIL: $(TOP_LEVEL) func SS: [0-9]* clock nets have no parasitics" $(TOP_CASES)/slew_bare.log
+	@echo "test-top-scripts: port groups that disagree with flat timing"
+	! python3 scripts/compare_port_groups.py --flat tests/cases/top/port_groups_flat.log \
+		--views tests/cases/top/port_groups_views.log > $(TOP_CASES)/port_groups.log
+	grep -q "compare_port_groups: FAIL: func slow core_inputs setup" $(TOP_CASES)/port_groups.log
+	@echo "test-top-scripts: hold buffers of a netlist without the top"
+	! python3 scripts/hold_buffers.py --netlist tests/cases/top/port_groups_flat.log > $(TOP_CASES)/hold.log
+	grep -q "hold_buffers: FAIL: no module huia_acc" $(TOP_CASES)/hold.log
+	@echo "test-top-scripts: 10 passed, 0 failed"

@@ -67,8 +67,9 @@ if { [array size late] == 0 } {
 
 # Write latency and skew for each level and clock, a partition's from its own clock pin
 set handle [open $report w]
-puts $handle [format "%-10s %-11s %-6s %8s %9s %9s %8s %8s" level clock corner registers "min(ps)" "max(ps)" \
-  "skew(ps)" "origin(ps)"]
+puts $handle [format "%-10s %-11s %-6s %8s %9s %9s %8s %8s %8s" level clock corner registers "min(ps)" "max(ps)" \
+  "skew(ps)" "origin(ps)" "mean(ps)"]
+array set means {}
 foreach key [lsort [array names late]] {
   lassign [split $key ,] level clock
   set origin 0.0
@@ -80,8 +81,22 @@ foreach key [lsort [array names late]] {
   set lowest [expr { [tcl::mathfunc::min {*}$early($key)] - $origin }]
   set highest [expr { [tcl::mathfunc::max {*}$late($key)] - $origin }]
   set skew [expr { [tcl::mathfunc::max {*}$late($key)] - [tcl::mathfunc::min {*}$late($key)] }]
-  set line [format "%-10s %-11s %-6s %8d %9.1f %9.1f %8.1f %8.1f" $level $clock $corner [llength $late($key)] \
-    $lowest $highest $skew $origin]
+  set mean [expr { ([tcl::mathop::+ {*}$early($key)] + [tcl::mathop::+ {*}$late($key)]) / (2.0 * [llength $late($key)]) }]
+  if { $level ne "flat" } {
+    lappend means($clock) $mean
+  }
+  set line [format "%-10s %-11s %-6s %8d %9.1f %9.1f %8.1f %8.1f %8.1f" $level $clock $corner [llength $late($key)] \
+    $lowest $highest $skew $origin $mean]
+  puts $handle $line
+  puts "clock_report: $line"
+}
+
+# Give the spread of the levels' mean arrivals, the partitions' and the top's registers
+foreach clock [lsort [array names means]] {
+  set lowest [tcl::mathfunc::min {*}$means($clock)]
+  set highest [tcl::mathfunc::max {*}$means($clock)]
+  set line [format "spread     %-11s %-6s %8d %9.1f %9.1f %8.1f" $clock $corner [llength $means($clock)] $lowest $highest \
+    [expr { $highest - $lowest }]]
   puts $handle $line
   puts "clock_report: $line"
 }

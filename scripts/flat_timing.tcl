@@ -68,4 +68,33 @@ foreach check $::env(FLAT_CHECKS) {
   puts [format "flat_timing: %s: %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check \
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
+# Report the reference of the port budgets and the worst slack of each port group
+puts [format "flat_timing: %s %s: reference clk_core %.1f ps, clk_fabric %.1f ps" $mode $corner \
+  [mean_clock_arrival clk_core] [mean_clock_arrival clk_fabric]]
+set groups {
+  core_inputs {core?_valid core?_done core?_dest* core?_addr* core?_data*}
+  core_ready {core?_ready}
+  spad_ready {spad_ready}
+  spad_outputs {spad_valid spad_addr* spad_data*}
+  ahb_inputs {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
+  ahb_outputs {ahb_hreadyout ahb_hrdata* ahb_hresp}
+}
+foreach {group patterns} $groups {
+  set ports [get_ports $patterns]
+  set direction [get_property [lindex $ports 0] direction]
+  set side [expr { $direction eq "input" ? "-from" : "-to" }]
+  set line [format "flat_timing: group %s %s %s" $mode $corner $group]
+  foreach check $::env(FLAT_CHECKS) {
+    set delay [expr { $check eq "setup" ? "max" : "min" }]
+    set path [lindex [find_timing_paths -path_delay $delay $side $ports] 0]
+    if { $path eq "" } {
+      puts "flat_timing: FAIL: $mode $corner: no $check path for the port group $group"
+      incr failed
+      continue
+    }
+    append line [format " %s %.1f" $check [sta::time_sta_ui [get_property $path slack]]]
+  }
+  puts $line
+}
+
 exit [expr { $failed > 0 }]
