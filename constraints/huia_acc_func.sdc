@@ -30,8 +30,35 @@ set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fabric_outside [at_mean_arrival clk_fabric]
+
+# Take the reference from the top's own registers, as the top run on the partitions' views does. Flat
+# timing also reads the partitions' registers, and a reference pin inside a partition shares that
+# partition's clock path, which would credit its ports with common-path pessimism that the top run
+# cannot see.
+proc top_reference { clock } {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if { $at < 0 || ![string match */* [get_full_name [get_cells -of_objects [lindex $words [expr { $at + 1 }]]]]] } {
+    return $words
+  }
+  set middles {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if { ![string match */* [get_full_name [get_cells -of_objects $pin]]] } {
+      lappend middles $pin [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }]
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles] }]
+  set best ""
+  dict for {pin middle} $middles {
+    if { $best eq "" || abs($middle - $mean) < $best_gap } {
+      set best $pin
+      set best_gap [expr { abs($middle - $mean) }]
+    }
+  }
+  return [list -clock $clock -reference_pin $best]
+}
+set core_outside [top_reference clk_core]
+set fabric_outside [top_reference clk_fabric]
 
 # Core ports
 set core_inputs [get_ports {core?_valid core?_done core?_dest* core?_addr* core?_data*}]

@@ -69,8 +69,10 @@ foreach check $::env(FLAT_CHECKS) {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 # Report the reference of the port budgets and the worst slack of each port group
-puts [format "flat_timing: %s %s: reference clk_core %.1f ps, clk_fabric %.1f ps" $mode $corner \
-  [mean_clock_arrival clk_core] [mean_clock_arrival clk_fabric]]
+set reference [lindex $::core_outside end]
+puts [format "flat_timing: %s %s: reference clk_core %.1f ps at %s, mean of all registers %.1f ps" $mode $corner \
+  [expr { ([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 }] \
+  [get_full_name $reference] [mean_clock_arrival clk_core]]
 set groups {
   core_inputs {core?_valid core?_done core?_dest* core?_addr* core?_data*}
   core_ready {core?_ready}
@@ -92,7 +94,7 @@ foreach {group patterns} $groups {
       incr failed
       continue
     }
-    append line [format " %s %.1f" $check [sta::time_sta_ui [get_property $path slack]]]
+    append line [format " %s %.1f" $check [get_property $path slack]]
   }
   puts $line
 }

@@ -101,8 +101,10 @@ export CLOCK_TAP_SIZES = BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R 
 export CLOCK_FEEDER_STEP = 70
 export CLOCK_TAP_GAP = 1.5
 export CLOCK_TAP_OFFSET = 2
-export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_R
-export CLOCK_PAD_PS = 25
+# Pads of two kinds, each with its delay in ps at SS and FF before any is measured. The RVT pad runs
+# relatively faster at FF than the spine, the SLVT pad slower.
+export CLOCK_PADS = BUFx2_ASAP7_75t_R 24 13 BUFx2_ASAP7_75t_SL 16 9.6
+export CLOCK_PAD_LIMIT = 24
 export CLOCK_MATCH_CORNER = slow
 export CLOCK_CHECK_CORNER = fast
 export CLOCK_VIEW_INSERTION = $(foreach level,acc_slice acc_drain,$(foreach corner,slow fast,\

@@ -39,11 +39,7 @@ report_state before
 # Repair only where something fails
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-# Count electrical misses with scan_en held, as both modes hold it. Free, its net reads slews that no
-# mode sees.
-set_case_analysis 0 [get_ports scan_en]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-unset_case_analysis [get_ports scan_en]
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) }]
 set port_hold_margin [expr { [info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0 }]

@@ -1,7 +1,6 @@
 # Clock tap matching
 
 set block [ord::get_db_block]
-set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
 set corner $::env(CLOCK_MATCH_CORNER)
 set clock_name $::env(CLOCK_SPINE_CLOCK)
 
@@ -93,38 +92,78 @@ proc add_pad { block master tap } {
   $pad setPlacementStatus PLACED
 }
 
-# Take out the delay buffer right ahead of a tap
-proc remove_pad { block tap } {
-  set input [[$block findInst $tap] findITerm A]
-  set net [$input getNet]
-  set pad ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match ${tap}_pad_* [[$iterm getInst] getName]] } {
-      set pad [$iterm getInst]
+# Take out one delay buffer of a kind from ahead of a tap
+proc remove_pad { block tap master } {
+  foreach pad [$block getInsts] {
+    if { ![string match ${tap}_pad_* [$pad getName]] || [[$pad getMaster] getName] ne $master } {
+      continue
     }
+    set feed [[$pad findITerm A] getNet]
+    set net [[$pad findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] != $pad } {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $pad
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbNet_destroy $net
+    return 1
   }
-  if { $pad eq "" } {
-    return 0
-  }
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
-  $input connect $feed
-  return 1
+  return 0
 }
 
-# Pad every tap to the arrival of the latest tap, which gets no pad. Each pass sets a tap's pad count where
-# the larger of its errors at the two corners is least, from the pad delays measured on that tap.
+# Measure the mean delay of each kind of pad at a corner, from the pads in place
+proc pad_delays { block kinds corner clock defaults } {
+  set found [dict create]
+  foreach pad [$block getInsts] {
+    set master [[$pad getMaster] getName]
+    if { ![regexp {^clock_(tap|group)_.*_pad_[0-9]+$} [$pad getName]] || $master ni $kinds } {
+      continue
+    }
+    set name [$pad getName]
+    dict lappend found $master [expr { [clock_arrival [get_pins $name/Y] $corner $clock] -
+                                       [clock_arrival [get_pins $name/A] $corner $clock] }]
+  }
+  set delays [dict create]
+  foreach kind $kinds {
+    if { [dict exists $found $kind] } {
+      set values [dict get $found $kind]
+      dict set delays $kind [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    } else {
+      dict set delays $kind [dict get $defaults $kind $corner]
+    }
+  }
+  return $delays
+}
+
+# Pad every tap to the arrival of the latest tap, which gets no pad. The pads are of two kinds whose ratios
+# of fast to slow delay bracket the spine's, so that a mix of them matches a tap at both corners. Each pass
+# sets a tap's counts where the larger of its errors at the two corners is least.
 set corners [list $corner $::env(CLOCK_CHECK_CORNER)]
-set pad_ps [dict create $corner $::env(CLOCK_PAD_PS) $::env(CLOCK_CHECK_CORNER) $::env(CLOCK_PAD_PS)]
+set kinds {}
+set defaults [dict create]
+foreach {kind slow fast} $::env(CLOCK_PADS) {
+  lappend kinds $kind
+  dict set defaults $kind [lindex $corners 0] $slow
+  dict set defaults $kind [lindex $corners 1] $fast
+}
+set masters [dict create]
+foreach kind $kinds {
+  dict set masters $kind [[ord::get_db] findMaster $kind]
+}
 set pads [dict create]
-set last [dict create]
-set tap_delays [dict create]
 foreach tap $::clock_spine_taps {
-  dict set pads $tap 0
+  foreach kind $kinds {
+    dict set pads $tap $kind 0
+  }
 }
 set reference ""
+set limit $::env(CLOCK_PAD_LIMIT)
 for { set pass 1 } { $pass <= 6 } { incr pass } {
   estimate_parasitics -placement
   set arrivals [dict create]
@@ -141,47 +180,45 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
       }
     }
   }
+  set delays [dict create]
+  foreach view $corners {
+    dict set delays $view [pad_delays $block $kinds $view $clock_name $defaults]
+  }
   set changed 0
   set worst 0.0
+  lassign $kinds first second
   foreach tap $::clock_spine_taps {
-    set count [dict get $pads $tap]
-    if { ![dict exists $tap_delays $tap] } {
-      dict set tap_delays $tap $pad_ps
-    }
-    if { [dict exists $last $tap] && [lindex [dict get $last $tap] 0] != $count } {
-      lassign [dict get $last $tap] old_count old_arrivals
-      foreach view $corners {
-        set measured [expr { ([dict get $arrivals $tap $view] - [dict get $old_arrivals $view]) / ($count - $old_count) }]
-        if { $measured > 1.0 } {
-          dict set tap_delays $tap $view $measured
+    set now_first [dict get $pads $tap $first]
+    set now_second [dict get $pads $tap $second]
+    set best [list $now_first $now_second]
+    set best_error ""
+    for { set count_first 0 } { $count_first <= $limit } { incr count_first } {
+      for { set count_second 0 } { $count_second <= $limit } { incr count_second } {
+        set error 0.0
+        foreach view $corners {
+          set moved [expr { [dict get $arrivals $tap $view] +
+            ($count_first - $now_first) * [dict get $delays $view $first] +
+            ($count_second - $now_second) * [dict get $delays $view $second] }]
+          set error [expr { max($error, abs($moved - [dict get $arrivals $reference $view])) }]
+        }
+        if { $best_error eq "" || $error < $best_error - 0.5 } {
+          set best [list $count_first $count_second]
+          set best_error $error
         }
       }
     }
-    set delays [dict get $tap_delays $tap]
-    set best $count
-    set best_error ""
-    for { set next 0 } { $next <= $count + 40 } { incr next } {
-      set error 0.0
-      foreach view $corners {
-        set target [dict get $arrivals $reference $view]
-        set error [expr { max($error, abs([dict get $arrivals $tap $view] + ($next - $count) * [dict get $delays $view] - $target)) }]
-      }
-      if { $best_error eq "" || $error < $best_error - 0.5 } {
-        set best $next
-        set best_error $error
-      }
-    }
     set worst [expr { max($worst, $best_error) }]
-    dict set last $tap [list $count [dict get $arrivals $tap]]
-    for { } { $count < $best } { incr count } {
-      add_pad $block $pad_master $tap
-      incr changed
+    foreach kind $kinds count $best {
+      for { set now [dict get $pads $tap $kind] } { $now < $count } { incr now } {
+        add_pad $block [dict get $masters $kind] $tap
+        incr changed
+      }
+      for { set now [dict get $pads $tap $kind] } { $now > $count } { incr now -1 } {
+        remove_pad $block $tap $kind
+        incr changed
+      }
+      dict set pads $tap $kind $count
     }
-    for { } { $count > $best } { incr count -1 } {
-      remove_pad $block $tap
-      incr changed
-    }
-    dict set pads $tap $count
   }
   puts [format "Clock match pass %d: reference %s at %.1f ps (%s) and %.1f ps (%s), %d pads changed, %.1f ps left." \
     $pass $reference [dict get $arrivals $reference $corner] $corner [dict get $arrivals $reference [lindex $corners 1]] \
@@ -232,9 +269,10 @@ puts "Clock match: held $held spine, tap and pad buffers in place."
 # Report each tap's pads and arrival at both corners
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_taps.txt w]
-puts $report [format "%-28s %-20s %5s %10s %10s" tap size pads $corner\(ps\) [lindex $corners 1]\(ps\)]
+puts $report [format "%-28s %-20s %9s %10s %10s" tap size pads $corner\(ps\) [lindex $corners 1]\(ps\)]
 foreach tap $::clock_spine_taps {
-  set line [format "%-28s %-20s %5d %10.1f %10.1f" $tap [[[$block findInst $tap] getMaster] getName] [dict get $pads $tap] [tap_arrival $block $tap $corner $clock_name] \
+  set line [format "%-28s %-20s %9s %10.1f %10.1f" $tap [[[$block findInst $tap] getMaster] getName] \
+    [join [lmap kind $kinds { dict get $pads $tap $kind }] +] [tap_arrival $block $tap $corner $clock_name] \
     [tap_arrival $block $tap [lindex $corners 1] $clock_name]]
   puts $report $line
   puts "Clock match: $line"

@@ -10,6 +10,23 @@ source $::env(LAYOUT_SCRIPTS)/top_clock_match.tcl
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
 
+# Keep the port buffers, which the repair would otherwise take out as it removes buffers
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match BUF* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "Kept [llength $port_buffers] port buffers from the repair."
+
+# Free scan_en, so that its net gets a buffer tree and the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
