@@ -298,3 +298,183 @@ and ``make drain-bench`` runs the drain's own testbench.
        request order and a held response of the older band stops the newer
        band after 15 requests. That bench holds the response and checks
        every free and write.
+   * - DR-29
+     - The stock tree reached the partitions' clock pins at 366 to 472 ps
+       and the strip's registers at 493 to 703 ps at SS, while the ports are
+       budgeted against the mean of the top's registers (604 to 703 ps).
+       The partitions launched early against that reference, so the routed
+       top carried 1,402 hold buffers on drain-to-scratchpad paths, 563 on
+       input ports to partition pins and 325 between partitions, and nine
+       stacked on ``u_slice1/core_ready`` missed setup.
+     - high
+     - A spine designed from the floorplan (feeder, hub, two arms, one tap
+       for each partition pin and each register group), with every tap
+       padded and sized to one arrival at SS and FF, each partition's
+       insertion taken from its view.
+     - ``make clock-report``, ``make hold-buffers``,
+       ``runs/huia_acc_clock_spine.rst``
+   * - DR-30
+     - Flat timing took the port reference from all registers and the top
+       run from the top's own, 25 to 28 ps apart on the core and scratchpad
+       ports, and the ECO stage carried margins of 40 and 35 ps measured on
+       one layout to cover it.
+     - medium
+     - One reference, the mean register arrival, which the matched taps make
+       the same for the top's registers and for the whole strip. Flat
+       timing prints it, and the port groups of the top on the partitions'
+       views must agree with flat timing within 5 ps.
+     - ``make port-groups``, ``runs/huia_acc_clock_spine.rst``
+   * - DR-31
+     - No constraint limited the slew on clock paths. The stock top tree
+       gave 129.3 ps at SS on trunk nets, where one ``BUFx12`` drove 2.4 to
+       4.2 kOhm of wire.
+     - medium
+     - ``set_max_transition -clock_path 90`` at every level and mode, derived
+       in the specification, and an own measurement at every clock pin, at
+       each corner and mode.
+     - ``make clock-slew`` (fails on a 40 ps limit, on a mode without
+       clocks and on missing parasitics)
+   * - DR-32
+     - The drain's two scan chains held 2,599 flops against 1,407 in a
+       slice chain and set the shift length of every pattern (26 us).
+     - medium
+     - Four drain chains, 23 scan ports at the top.
+     - ``make scan-shift``
+   * - DR-33
+     - The top's static drop reads 3.27% and 3.18% in the sign-off against
+       the top's 2%.
+     - medium
+     - The sign-off's solver attaches each partition at its centre, which
+       its own current and voltage files show. ``make grid-drop`` stands
+       in, with the current spread along the partitions' stripes.
+     - ``runs/huia_acc_ir_load.rst``, ``make grid-drop``,
+       ``make ir-total-grid``
+   * - DR-34
+     - 230 gcells of the south channel stood over the global router's
+       derated capacity.
+     - low
+     - The congestion map and the channel's buses are recorded, and detailed
+       routing stays clean.
+     - ``runs/huia_acc_clock_spine.rst``, ``make channel-buses``
+   * - DR-35
+     - The testbench did not measure the bank arbiter's waits of model rows
+       6 and 7, and ``border_latency_cycles`` gave the first link only.
+     - low
+     - A monitor bound into every slice fails a run on a wait of 8 cycles,
+       and the figure is the worse of the two links.
+     - ``collisions`` (a copy with the border age threshold at 7 fails)
+   * - DR-36
+     - The level table gave first-cut cell estimates.
+     - low
+     - The table gives the first synthesis's and the placed counts.
+     - ``make counts``
+   * - DR-37
+     - The port rows of the skew budget left out OCV on the capture clock,
+       which no common path offsets on a port path (about 18 ps at FF and
+       32 ps at SS), so the top-port hold room was negative.
+     - high
+     - The rows carry OCV. Hold on port paths is repaired at the top, per
+       partition instance, by the ECO stage's port hold buffers, where the
+       real skew is known.
+     - flat timing in both modes, ``make hold-buffers``
+   * - DR-38
+     - The top's reference (its own registers) and flat timing's (all
+       registers) can differ by the whole spread of the taps.
+     - high
+     - Both means are printed, and the port groups must agree within
+       5 ps.
+     - ``make port-groups``
+   * - DR-39
+     - A tap is matched with the partition's mean insertion, but the
+       sign-off judges skew at the port registers.
+     - medium
+     - The sign-off's clock check holds port registers within 30 ps of the
+       mean at every level, and flat timing reads the real registers.
+     - sign-off ``clocks`` at each level, flat timing
+   * - DR-40
+     - The statement that one or two hold buffers cover a 30 ps spread was
+       wrong (22 ps short of 8 ps room needs three).
+     - medium
+     - Removed. The count of hold buffers by kind of path is measured
+       instead.
+     - ``make hold-buffers``
+   * - DR-41
+     - The match ran before the trunk's spacing rule and left pads and group
+       taps free for later legalization.
+     - medium
+     - Every spine, tap and pad buffer is held in place after the match. The
+       match is measured again on the extracted layout.
+     - ``make clock-report``
+   * - DR-42
+     - Scan shift mode was not covered by the clock text.
+     - medium
+     - Shift uses the same clock ports and spine at 10 ns. Chains stay in
+       one partition and one domain, and shift is timed flat.
+     - flat timing, shift mode
+   * - DR-43
+     - The strip's insertion (about 650 ps at SS) was not handed on, so a
+       cluster that balances at the strip's port would miss by it.
+     - medium
+     - The strip's views carry it, and the integration notes state it.
+     - ``make handoff``
+   * - DR-44
+     - Nodes without registers still got spine buffers at the arm ends.
+     - low
+     - Each arm ends at its last node with a load, and a group tap is built
+       only where registers are.
+     - ``flow/scripts/top_clock_spine.tcl`` log
+   * - DR-45
+     - Registers above a partition were grouped at the pin node below it,
+       so their tree had to cross the partition.
+     - low
+     - Registers above the partitions' south edge join only channel and end
+       nodes.
+     - ``flow/scripts/top_clock_spine.tcl`` log
+   * - DR-46
+     - Sizing a tap changes the slew at a partition's pin, while its
+       insertion is taken at one slew.
+     - low
+     - None. The effect is within the measured spread.
+     - ``make clock-report``
+   * - DR-47
+     - The budget had no SS hold rows.
+     - low
+     - Added.
+     - flat timing at SS
+   * - DR-48
+     - Equivalence would fail on scan outputs tied to 0 in the RTL and
+       driven by the chains.
+     - none
+     - No fault: equivalence removes ``scan_out`` from both sides and holds
+       ``scan_en`` at 0, and the sign-off lists the ports as inserted.
+     - ``make equiv``, sign-off ``equiv``
+   * - DR-49
+     - The text said every ``scan_out`` is tied to 0, which at the top would
+       leave the partitions' chains unconnected.
+     - medium
+     - Stated: the top connects each partition's chains to its bits and
+       ties only its own chains 20 to 22.
+     - ``make scan-shift``
+   * - DR-50
+     - The stitching stage was not named, so CI might never see a chain.
+     - medium
+     - Stated: the chains are stitched after the first global placement,
+       which CI's placement reaches.
+     - CI placement
+   * - DR-51
+     - Each extra chain costs two pins, not one.
+     - medium
+     - Stated: four more pins on the drain and on the top's west edge.
+     - ``make check-floorplan-huia_acc``
+   * - DR-52
+     - The top's own chains moved from bits 18 to 20 to bits 20 to 22.
+     - medium
+     - Stated. Every constraint names the bits by list, and the scan shift
+       check traces each chain from its port.
+     - ``make scan-shift``
+   * - DR-53
+     - The 14.1 us holds only at four drain lanes; five lanes give 5,840
+       drain flops, 1,460 a chain.
+     - medium
+     - Stated. The design is fixed at four lanes.
+     - ``make synth-drain5``

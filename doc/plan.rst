@@ -49,28 +49,70 @@ Levels and sizes
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
      - Macros
    * - Top
      - ``huia_acc``
      - 1
-     - 12,000
      - none of its own
    * - Accumulation slice, hardened
      - ``acc_slice``
      - ``u_slice0`` to ``u_slice3``, west to east
-     - 20,000 each
      - 8 ``fakeregfile_128x64`` (1R1W, 128 x 64)
    * - Drain, hardened
      - ``acc_drain``
      - ``u_drain``, between ``u_slice1`` and ``u_slice2``
-     - 18,000
      - 1 ``fakeram_256x64`` (1RW, 256 x 64)
 
-The cell counts are first-cut estimates and are replaced by the counts of the
-first synthesis. The sign-off configurations are ``signoff/huia_acc.toml``,
-``signoff/acc_slice.toml`` and ``signoff/acc_drain.toml``, each with a limits
-file of the same name.
+The plan first estimated 20,000 cells for a slice, 18,000 for the drain and
+12,000 for the top. The counts below replace those estimates. Synthesized
+cells are the synthesis's, without macros. Placed cells are all the cells of
+the routed layout of the level, with taps, fill, buffers and the clock tree,
+and logic cells are what the sign-off counts as the design (``logic_cells``,
+the synthesized cells less buffers and ties).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Synthesized
+     - Logic
+     - Placed
+   * - ``acc_slice``
+     - 20,000
+     - 14,913
+     - 15,086
+     - 15,081
+     - 22,926
+   * - ``acc_drain``
+     - 18,000
+     - 18,926
+     - 18,730
+     - 18,726
+     - 26,370
+   * - ``huia_acc``, top only
+     - 12,000
+     - 3,602
+     - 3,605
+     - 3,600
+     - 17,616
+   * - Strip (``all_levels_cells``)
+     - about 110,000
+     - 82,180
+     -
+     - 82,650
+     -
+
+The strip counts 82,650 logic cells against the about 110,000 of the
+specification, 25% fewer. The estimates assumed about 1,400 flops and
+12,000 cells at the top, where the design needs 1,043 flops and no
+arithmetic of its own, and 20,000 cells for a slice, whose banks keep their
+data in the macros. Nothing is added to reach a size. The counts are from
+``runs/synthesis_first.rst`` and the sign-off runs of the layouts of
+``runs/huia_acc_clock_spine.rst``. The sign-off configurations are
+``signoff/huia_acc.toml``, ``signoff/acc_slice.toml`` and
+``signoff/acc_drain.toml``, each with a limits file of the same name.
 
 Clocks, resets and modes
 ========================
@@ -1115,24 +1157,156 @@ is fed from VDD and VSS bumps on a 40 um pitch over M9, which the static IR
 analysis takes as its sources. The 3% drop per rail is shared as 2% for the
 top grid and 1% inside each partition, because the drops of the two levels
 add. Each accumulator macro counts 3 mW and the table macro 2 mW (estimates).
+At the workload the strip draws about 329 mW over 0.0757 mm2, a power
+density of about 4.3 W/mm2 (``make_signoff_1``), and each slice about 78 mW.
 
 Clock structure
 ===============
 
-``clk_core`` enters on the west edge and runs east along the south channel
-on a trunk of double width and spacing. Each partition's clock pin is at the
-middle of its south edge. The top's tree is meant to balance the partition
-pins, with the insertion delay of each partition's view, against the top's
-own flops. As built it does not do so closely: at SS the partition pins are
-reached at 366 to 472 ps and the top's flops at 604 to 703 ps
-(``runs/make_signoff_1.rst``), and timing closes with that spread. The SRAM
-clock pins hang on the register tree, not on a separate macro tree.
-``clk_fabric`` serves only the west region.
+``clk_core`` enters on the west edge at the height of the south channel. The
+flow builds its distribution from the floorplan before the tree builder runs
+(``flow/scripts/top_clock_spine.tcl``), as a spine on the middle row of the
+south channel:
+
+- A feeder of ``BUFx12f_ASAP7_75t_R`` buffers, at most 70 um apart, runs east
+  from the port to a hub at the node nearest the middle of the strip, which
+  is the drain's clock pin.
+- From the hub a west arm and an east arm run along the same row, with one
+  spine buffer at each node. A node lies under each partition's clock pin
+  (the middle of its south edge), in each vertical channel, and in the west
+  and east regions, 11 nodes in all.
+- Each partition clock pin has a tap buffer of its own, placed under the pin
+  and fed from its node. Each top register joins the group of the node
+  nearest to it in x, and each group has a tap at its node. The tree builder
+  fans out each group below its tap and builds nothing above the taps.
+- Each tap is then padded with delay buffers ahead of it and sized
+  (``BUFx4`` to ``BUFx16f``) until its registers reach the arrival of the
+  latest tap, at SS and FF together, with the larger of the two errors least
+  (``flow/scripts/top_clock_match.tcl``). The pads are of two kinds,
+  ``BUFx2_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_SL``, whose ratios of FF to SS
+  delay (0.55 and 0.60) bracket the spine's, so that a mix of them matches a
+  tap at both corners. With RVT pads alone the groups came out about 10 ps
+  early at FF when they were matched at SS. The arrival of a
+  partition tap is the arrival at the partition's clock pin plus the
+  partition's mean register insertion, which each view writes beside its
+  Liberty at its corner (``acc_slice`` 180 ps at SS and 105 ps at FF). The
+  arrival of a group tap is the mean over its registers.
+
+The latest tap is the one at the end of an arm, so every tap is matched to
+the arrival that the strip's far end needs, about 650 ps at SS. The spine's
+buffers and the partition taps are fixed after the match, and the nets above
+the taps are routed with twice the spacing.
+
+``clk_fabric`` serves only the west region and gets a tree of its own from
+the tree builder.
+
+Skew budget
+-----------
+
+Every register of the strip, in the partitions and in the top, is clocked
+against one reference: the mean clock arrival over the strip's registers at
+each corner, about 645 ps at SS and 370 ps at FF. The top's constraints take
+it from the top's own registers and flat timing from all registers. Because
+every tap is matched to one arrival, the two means differ by a few ps. In
+both runs the port delays refer to a register of the top nearest the mean
+(``top_reference`` in the top's constraints): a reference pin inside a
+partition would share that partition's clock path, and flat timing would
+then credit its ports with common-path pessimism that the top run on the
+partitions' views cannot see (49 ps on ``spad_data`` before this rule).
+``make port-groups`` holds the port groups of the top on the partitions'
+views to flat timing within 5 ps, and the ECO stage repairs hold to 5 ps for
+the same reason. The strip's timing views carry the same
+insertion, so a cluster that times the strip from its views works against
+the same reference.
+
+The room that each kind of path leaves for the spread of the taps follows
+from the partition and port budgets. OCV is 5% on the clock paths that two
+ends do not share, which below the hub are about 380 ps at SS and 220 ps at
+FF. On a port path the outside clock shares nothing with the strip's, so the
+whole capture or launch clock path is derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Room for skew
+   * - Partition to partition (375 ps inside each end, 157 ps outside)
+     - setup, SS
+     - 157 ps less the link wire (at most 60 ps) and OCV below the hub
+       (about 38 ps): about 59 ps
+   * - Partition to partition
+     - hold, FF
+     - clock to QN of ``SDFHx1`` (35 ps, 5% early) less its hold (-5 ps),
+       8 ps of uncertainty and OCV below the hub (about 22 ps): about 8 ps
+       before any wire or hold buffer
+   * - Partition to partition
+     - hold, SS
+     - clock to QN at SS (71 ps, 5% early) less its hold (-12 ps), 8 ps and
+       OCV (about 38 ps): about 43 ps
+   * - Top input port to partition pin (420 ps outside, 515 ps budget)
+     - setup, SS
+     - 95 ps less the north strip's buffers and wire (about 40 ps) and OCV
+       on the capture clock (about 32 ps): about 23 ps
+   * - Partition pin to top output port (core ``ready`` 420 ps, scratchpad
+       375 ps outside, 515 and 469 ps budgets)
+     - setup, SS
+     - 95 ps and 94 ps less the port's buffers and wire and OCV on the
+       launch clock (about 32 ps)
+   * - Top port to partition pin and back, both minimum delays 0
+     - hold, FF and SS
+     - the port's buffers and wire less 8 ps and OCV on the clock (about
+       18 ps at FF, 32 ps at SS), which is negative without hold buffers
+
+The taps must lie within 15 ps of the reference at SS and FF, a spread of at
+most 30 ps, which keeps the link and port setup rows positive. Port hold is
+negative by construction, because the ports' minimum delays are 0 against
+the outside clock. It is repaired at the top, per partition instance, where
+the real skew is known: the flow's hold repair and the ECO stage's port hold
+buffers ahead of partition pins. ``make hold-buffers`` counts the hold buffers
+by kind of path. A trial of the spine on the placed top of ``make_signoff_1``
+gave taps at 646 to 665 ps at SS and 351 to 373 ps at FF, against 493 to
+703 ps at SS for the stock tree. ``make clock-report`` gives the partition
+clock pins, each partition's registers, the top's registers and the spread
+of their means at SS and FF.
+
+Shift mode uses the same clock ports and the same spine at 10 ns. Every chain
+stays within one partition and one clock domain, and shift is timed flat at
+SS and FF like the functional mode.
+
+Clock-path slew
+---------------
+
+Every level and mode limits the slew of the clock network to 90 ps at every
+corner (``set_max_transition -clock_path 90``), and ``make clock-slew``
+measures it at every pin of the tree on the final layouts, from the clock
+port through the spine, the taps, the buffers and the partition pins to the
+clock pins of the flops and macros.
+
+The library does not bound the value. The flops and the clock gate are
+characterised for clock slews of 5 to 320 ps at SS, FF and TT, and the
+macros' typical-only models for 9 to 227 ps. A slow clock edge costs time
+instead: at SS the clock-to-Q delay of ``SDFHx1_ASAP7_75t_R`` grows by
+0.29 ps for every ps of clock slew (85.6 ps at 20 ps and 105.2 ps at 90 ps),
+and its hold requirement by nearly as much. The sign-off holds register
+clock pins to 60 ps at TT, and the tree's buffers give about 1.5 times their
+TT slew at SS for the same load, so 90 ps at SS asks for a tree of the same
+strength. At SS a ``BUFx12f_ASAP7_75t_L`` reaches 90 ps with about 80 fF of
+load and a ``BUFx12_ASAP7_75t_R`` with about 64 fF. The partitions' trees
+reached 71.8 ps (slice) and 78.4 ps (drain) at SS on the layouts of
+``make_signoff_1``, so a limit near 80 ps would fail the drain as built. The
+stock top tree reached 129.3 ps at SS on trunk nets, where one
+``BUFx12_ASAP7_75t_R`` drove 2.4 to 4.2 kOhm of wire. The spine's segments
+are at most 70 um long for that reason.
+
+Clock gates
+-----------
 
 Clock gates (``ICGx1_ASAP7_75t_R`` in the ``clock_gate`` wrapper, test enable
 ``scan_en | test_mode``) enable the bank stage registers, the forward
 registers, the FIFO storage and idle drain lanes. Their enables include the
-reset, so gated registers are cleared with the rest.
+reset, so gated registers are cleared with the rest. The SRAM clock pins hang
+on the register tree, not on a separate macro tree.
 
 Scan structure
 ==============

@@ -234,6 +234,13 @@ ir-total:
 	python3 scripts/ir_total.py --top $(FLAT_SIGNOFF)/$(TOP_LEVEL)/report.json \
 		$(foreach level,$(IR_LEVELS),--partition $(FLAT_SIGNOFF)/$(level)/report.json)
 
+# Where the sign-off's drop analysis lets each partition's current into the top grid
+.PHONY: ir-entry
+ir-entry:
+	python3 scripts/ir_entry.py --ir $(FLAT_SIGNOFF)/$(TOP_LEVEL)/ir --rail VDD --rail VSS \
+		--floorplan $(TOP_DIR)/floorplan/floorplan.json \
+		$(foreach level,$(IR_LEVELS),--lef $(LAYOUT_BUILD)/$(level)/abstract/$(level).lef)
+
 # Drop of the top's grid with each partition drawing along its supply stripes. The centre load,
 # which is how the sign-off attaches a partition, must first come within 15% of the sign-off's figure.
 GRID_DROP = python3 scripts/grid_drop.py --def $(FLAT_SIGNOFF)/$(TOP_LEVEL)/layout/final.def \

@@ -64,3 +64,13 @@ make_signoff_1,acc_slice,signoff,14.9,0.0,10.9,,0,3664.7,2026-12-25
 make_signoff_1,acc_drain,signoff,28.4,0.0,12.4,,0,4101.3,2026-12-25
 make_signoff_1,huia_acc,signoff,60.2,0.0,16.6,,0,1853.5,2026-12-25
 make_signoff_1,flat,final,14.8,0.0,5.0,,,,2026-12-25
+huia_acc_spine_trial,huia_acc,cts,35.7,,20.0,,,,2026-12-26
+huia_acc_spine_rvt,huia_acc,cts,38.7,,20.0,,,,2026-12-26
+huia_acc_spine_rvt,huia_acc,final,48.5,0.0,3.8,0,0,,2026-12-26
+huia_acc_spine_rvt,huia_acc,signoff,51.5,0.0,7.5,,0,1883.0,2026-12-26
+huia_acc_spine,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
+huia_acc_spine,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
+huia_acc_spine,huia_acc,cts,34.7,,20.0,,,,2026-12-26
+huia_acc_spine,huia_acc,final,40.0,0.0,9.5,0,0,,2026-12-26
+huia_acc_spine,huia_acc,signoff,56.0,0.0,9.8,,0,1870.4,2026-12-26
+huia_acc_spine,flat,final,16.6,0.0,10.6,,,,2026-12-26

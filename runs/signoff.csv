@@ -3,18 +3,18 @@ acc_drain,bench_border_latency_cycles,6
 acc_drain,bench_psum_beats_per_cycle,4
 acc_drain,bench_release_latency_cycles,24
 acc_drain,bench_results_per_cycle,4
-acc_drain,cell_area_um2,4101.28
+acc_drain,cell_area_um2,4080.2
 acc_drain,core_area_um2,8681.63
 acc_drain,die_area_um2,9088.82
 acc_drain,excepted_endpoints,0
 acc_drain,exceptions,4
-acc_drain,hold_slack_ns,0.012418
+acc_drain,hold_slack_ns,0.009927
 acc_drain,period_ns,0.937
-acc_drain,power_mw,14.6674
-acc_drain,setup_slack_ns,0.028441
-acc_drain,synth_cells,18814
-acc_drain,timed_endpoints,22200
-acc_drain,wire_length_um,177121
+acc_drain,power_mw,14.6656
+acc_drain,setup_slack_ns,0.031254
+acc_drain,synth_cells,18730
+acc_drain,timed_endpoints,22204
+acc_drain,wire_length_um,172281
 acc_slice,bench_border_latency_cycles,6
 acc_slice,bench_psum_beats_per_cycle,4
 acc_slice,bench_release_latency_cycles,24
@@ -35,16 +35,16 @@ huia_acc,bench_border_latency_cycles,6
 huia_acc,bench_psum_beats_per_cycle,4
 huia_acc,bench_release_latency_cycles,24
 huia_acc,bench_results_per_cycle,4
-huia_acc,cell_area_um2,1853.47
+huia_acc,cell_area_um2,1870.35
 huia_acc,core_area_um2,73962.1
 huia_acc,die_area_um2,75658
-huia_acc,excepted_endpoints,364
+huia_acc,excepted_endpoints,368
 huia_acc,exceptions,22
-huia_acc,hold_slack_ns,0.016639
+huia_acc,hold_slack_ns,0.009838
 huia_acc,max_delays_ns,16.813
 huia_acc,period_ns,0.937
-huia_acc,power_mw,329.185
-huia_acc,setup_slack_ns,0.060167
-huia_acc,synth_cells,3610
-huia_acc,timed_endpoints,9658
-huia_acc,wire_length_um,270249
+huia_acc,power_mw,329.172
+huia_acc,setup_slack_ns,0.055977
+huia_acc,synth_cells,3605
+huia_acc,timed_endpoints,9662
+huia_acc,wire_length_um,279849

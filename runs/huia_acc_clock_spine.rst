@@ -1,0 +1,186 @@
+Top clock spine, one port reference and the ECO margins
+=======================================================
+
+The first full pass clocked the top with the stock tree builder. At SS it
+reached the partitions' clock pins at 366 ps (``u_slice2``) to 472 ps
+(``u_slice0``) and the strip's registers at 493 to 703 ps, while the top's
+own registers sat at 604 to 703 ps and the ports were budgeted against
+their mean. The partitions therefore launched early against the port
+reference, the global route's hold repair stacked buffers on port paths, and
+the ECO stage carried margins of 40 ps (setup) and 35 ps (port hold) that had
+been measured on one layout.
+
+You can repeat the final runs from the project root::
+
+   make top-layout top-eco THREADS=14
+   signoff run signoff/huia_acc.toml --record
+   make clock-report port-groups hold-buffers
+
+Spine
+-----
+
+``flow/scripts/top_clock_spine.tcl`` builds the distribution before the tree
+builder runs: five feeder buffers from the west port to a hub at the drain's
+clock pin, a west and an east arm with a spine buffer at each of 10 nodes,
+a tap under each partition clock pin and a tap for each of 9 groups of top
+registers. ``flow/scripts/top_clock_match.tcl`` then pads and sizes every tap
+to the arrival of the latest tap (``u_slice0``) at SS and FF. A trial on the
+placed top of ``make_signoff_1`` showed that the spine is slow (about 40 ps
+a 70 um stage at SS), so every tap is matched to about 645 ps at SS, which
+the far end of an arm needs whatever the topology.
+
+The first layout matched with RVT pads only (run ``huia_acc_spine_rvt``).
+The pads run relatively faster at FF than the spine, so the groups with many
+pads came out early at FF::
+
+   Clock match trim: 20.5 ps left.
+   Clock match: clock_group_5   BUFx5_ASAP7_75t_R   15   659.7   350.5
+   Clock match: clock_tap_u_slice0   BUFx8_ASAP7_75t_R    0   645.0   370.9
+
+Pads of two thresholds (``BUFx2`` RVT and SLVT, FF-to-SS ratios 0.55 and
+0.60) bracket the spine and match every tap within 5.8 ps (run
+``huia_acc_spine``)::
+
+   Clock match trim: 5.8 ps left.
+   Clock match: clock_group_5   BUFx8_ASAP7_75t_R   3+18   644.3   371.0
+
+That layout also failed the sign-off's electrical check on the scan enable
+(16 pins at 332 ps against 221 ps), because the top's repair after the tree
+left ``scan_en`` held at 0, and on ``rst_fabric_n``, whose port buffer the
+repair had removed. The repair now frees ``scan_en`` and keeps the port
+buffers.
+
+Port reference
+--------------
+
+The top's constraints take the port budgets from the register nearest the
+mean clock arrival. On the partitions' views that is a top register, but in
+flat timing it was a partition's register, whose clock path the scratchpad
+and core ports then shared. ``make port-groups`` (the top on the views
+against flat timing) showed it on the layouts of ``make_signoff_1`` with the
+constraints of that time::
+
+   flat_timing: func slow: reference clk_core 604.3 ps at u_drain/g_lane[1].u_lane.shifted_under$_DFF_P_/CLK
+   compare_port_groups: reference func slow: views 649.3 ps, flat 604.3 ps
+   compare_port_groups: FAIL: func slow spad_outputs hold      207.8    269.0    61.2
+
+``top_reference`` in the top's constraints now takes the reference from the
+top's registers in both runs, so both refer to the same pin.
+
+Results
+-------
+
+Routed and extracted, from ``make clock-report`` on the sign-off run's
+parasitics (mean register arrival of each level, in ps):
+
+==================  ===================  ==================  ===================
+Level               ``make_signoff_1``   ``huia_acc_spine``  ``huia_acc_spine``
+                    SS                   SS                  FF
+==================  ===================  ==================  ===================
+top registers       604 to 703 (range)   625.5               357.2
+``u_slice0``        pin at 472.4         629.7 (pin 475.8)   361.4 (pin 272.3)
+``u_slice1``        pin at 389.8         628.5 (pin 475.1)   361.9 (pin 272.5)
+``u_drain``         pin at 451.2         633.1 (pin 481.9)   364.5 (pin 275.7)
+``u_slice2``        pin at 366.0         629.1 (pin 474.7)   360.9 (pin 271.2)
+``u_slice3``        pin at 471.2         622.7 (pin 468.3)   359.0 (pin 269.7)
+spread of means     about 140            10.4                7.3
+==================  ===================  ==================  ===================
+
+The spread is inside the budget of 30 ps (specification, Skew budget).
+
+Port groups, worst slack in ps, top on the partitions' views against flat
+timing, functional mode:
+
+======================  =======================  ======================
+Group and check         ``make_signoff_1``       ``huia_acc_spine``
+                        views / flat             views / flat
+======================  =======================  ======================
+reference at SS         649.3 / 604.3            625.5 / 625.5
+reference at FF         381.1 / 356.4            357.2 / 357.2
+core inputs, setup SS   117.0 / 159.2            115.7 / 113.2
+core inputs, hold FF    34.0 / 11.2              17.8 / 19.6
+core ready, setup SS    67.9 / 32.0              149.4 / 158.2
+core ready, hold SS     170.9 / 208.1            147.1 / 139.6
+core ready, hold FF     76.9 / 103.6             77.4 / 74.0
+spad outputs, setup SS  153.2 / 132.2            136.3 / 140.3
+spad outputs, hold FF   89.8 / 127.0             95.3 / 93.4
+spad_ready, hold FF     27.3 / 5.0               9.8 / 10.6
+======================  =======================  ======================
+
+Every group agrees within 4.0 ps but ``core_ready`` at SS, where the slice's
+view differs from flat timing by 8.8 ps (setup, the view pessimistic) and
+7.5 ps (hold at SS, the view optimistic with 139.6 ps left). ``core_ready``
+is also cleared from the ``rst_core`` input (DR-26), and the view's arc
+from the clock pin to it is 10 ps longer than the early path that flat
+timing reads. That miss stays listed (``port-groups`` in
+``signoff/pending``).
+
+ECO margins and hold buffers
+----------------------------
+
+With one reference, the ECO stage's margins of 40 ps and 35 ps were removed.
+It now repairs only what fails on the extracted layout and repairs hold to
+5 ps, the tolerance of ``make port-groups``. On the final layout it found
+nothing to repair (``ECO before: slow setup 40.0 ps, hold 44.3 ps; fast hold
+9.5 ps``). ``make hold-buffers`` counts the hold buffers of the routed top by
+path:
+
+=========================  ==================  ===================  ==================
+Path                       ``make_signoff_1``  ``huia_acc_spine_rvt``  ``huia_acc_spine``
+=========================  ==================  ===================  ==================
+input port to partition    563                 1,271                1,325
+partition to output port   1,402               1,266                1,078
+partition to partition     325                 0                    0
+input port to top          9                   11                   11
+inside the top             171                 142                  158
+total                      2,470               2,690                2,572
+=========================  ==================  ===================  ==================
+
+Between partitions no hold buffer is left. On the port paths the count did
+not fall: the ports' minimum delays are 0 against the outside clock (the
+specification's limits allow no more), so with the partitions no longer early
+every input bit needs about three buffers at FF (8 ps of uncertainty, about
+18 ps of OCV on the capture clock and the flow's hold margin of 20 ps). The
+scratchpad outputs keep more than they need: at FF their worst hold slack is
+93.4 ps in flat timing, because the global route's repair inserted them
+before extraction and the ECO stage adds buffers but does not take them
+back. Removing surplus hold buffers is not done.
+
+Final figures
+-------------
+
+Sign-off of the top (``huia_acc_spine``): SIGNOFF OPEN, setup +56.0 ps (SS),
+hold +9.8 ps (FF), every check but ``ir`` passes (see
+``runs/huia_acc_ir_load.rst``). The run ``huia_acc_spine_rvt`` had given
++51.5 ps and +7.5 ps, with the electrical faults above.
+Flat timing: +16.6 ps setup at SS, +38.8 ps hold at SS and +10.6 ps hold at
+FF in both modes. Global route: no overflow against the real capacity, 327
+gcells of the south channel over the derated capacity (230 before), and
+detailed routing with 0 violations.
+
+Congestion
+----------
+
+``make congestion-picture-huia_acc`` draws the router's gcell map of the top
+(``runs/pictures/huia_acc_congestion.png``). The layout tool's heat map
+cannot be saved in a picture session, so the map is drawn from the router's
+gcells by ``scripts/congestion_map.py``. The south channel is fullest 18 to
+30 um west of the drain, under the east end of ``u_slice1``. ``make
+channel-buses`` gives the routed wire there, at the tightest cut
+(x = 270.9 um):
+
+=====================================  ====================
+Bus at the cut                         Tracks (M2, M4, M6)
+=====================================  ====================
+drain arbiter (top logic)              134 (56, 59, 19)
+``u_slice1/drain_rsp_data``            96 (30, 37, 29)
+``u_rsp_station0``                     94 (22, 39, 33)
+other top logic                        51 (25, 16, 10)
+``u_slice0/drain_rsp_data``            26 (4, 13, 9)
+``clk_core`` spine                     11 (2, 0, 9)
+=====================================  ====================
+
+Over the whole south channel the four slices' response buses take 52% of the
+routed track length. The map counts 404 gcells over the router's reserved
+capacity in the south channel and 61 in the north strip. None is over the
+real capacity, and detailed routing is clean.
