@@ -111,6 +111,18 @@ Clocks and resets
    * - ``rst_fabric_n``
      - asynchronous, active low, at least 16 ns with ``clk_fabric`` running
 
+The strip's clock insertion is large, because one spine serves the whole
+675 um: every register of the strip, in the partitions and in the top, is
+clocked about 625 ps after ``clk_core`` at SS and about 360 ps after it at
+FF (mean register arrival, ``make clock-report``, run ``huia_acc_spine``),
+within 10.4 ps of each other at SS and 7.3 ps at FF. The strip's port
+delays are measured from that mean arrival, not from the edge at the port.
+You must therefore either time the strip from its timing views, which carry
+the insertion in their clock-to-output and setup arcs, or balance your clock
+tree to the strip's registers by clocking the strip's port that much earlier
+than the cores and the scratchpad. If you balance at the port instead, a
+scratchpad output launched at about 625 ps misses its 375 ps budget by far.
+
 In scan shift both clock ports run at 10 ns (100 MHz) from the tester.
 Neither clock is divided or gated at the ports, and the strip synchronizes
 each reset itself, so you may release the two resets in either order. After

@@ -315,4 +315,7 @@ test-top-scripts:
 	@echo "test-top-scripts: hold buffers of a netlist without the top"
 	! python3 scripts/hold_buffers.py --netlist tests/cases/top/port_groups_flat.log > $(TOP_CASES)/hold.log
 	grep -q "hold_buffers: FAIL: no module huia_acc" $(TOP_CASES)/hold.log
-	@echo "test-top-scripts: 10 passed, 0 failed"
+	@echo "test-top-scripts: drop entry without the sign-off's drop files"
+	! python3 scripts/ir_entry.py --ir tests/cases/top --rail VDD --partition u_slice0:23:150:13:108 > $(TOP_CASES)/ir_entry.log
+	grep -q "ir_entry: FAIL: .*VDD.voltage.csv" $(TOP_CASES)/ir_entry.log
+	@echo "test-top-scripts: 11 passed, 0 failed"
