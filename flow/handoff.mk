@@ -14,24 +14,30 @@ top-abstract: $(LAYOUT_BUILD)/huia_acc/final.def
 		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_slow run)
 	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=fast \
 		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_fast run)
+	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=typical \
+		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_typical run)
 
-# Collect the views, the constraints, the pin order and the timing reports
+# Collect the views, the constraints, the pin order, the budget table and the timing reports
 handoff: top-abstract
 	mkdir -p $(HANDOFF)/timing
 	cp $(LAYOUT_BUILD)/huia_acc/final.gds $(HANDOFF)/huia_acc.gds
 	cp $(LAYOUT_BUILD)/huia_acc/abstract/huia_acc.lef $(HANDOFF)/huia_acc.lef
-	cp $(LAYOUT_BUILD)/huia_acc/abstract/huia_acc_slow.lib $(LAYOUT_BUILD)/huia_acc/abstract/huia_acc_fast.lib $(HANDOFF)/
 	cp $(call handoff_variant,huia_acc)/6_final.v $(HANDOFF)/huia_acc.v
-	cp $(call handoff_variant,huia_acc)/6_final.spef $(HANDOFF)/huia_acc.spef
-	for level in $(HANDOFF_LEVELS); do \
-		cp $(call handoff_variant,$$level)/6_final.v $(HANDOFF)/$$level.v; \
-		cp $(LAYOUT_BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/; \
+	for level in huia_acc $(HANDOFF_LEVELS); do \
 		for corner in slow fast typical; do \
 			cp $(LAYOUT_BUILD)/$$level/abstract/$${level}_$$corner.lib $(LAYOUT_BUILD)/$$level/abstract/$${level}_$$corner.spef $(HANDOFF)/; \
 		done; \
 	done
+	for level in $(HANDOFF_LEVELS); do \
+		cp $(call handoff_variant,$$level)/6_final.v $(HANDOFF)/$$level.v; \
+		cp $(LAYOUT_BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/; \
+	done
 	cp constraints/huia_acc_func.sdc constraints/huia_acc_shift.sdc $(HANDOFF)/
 	python3 scripts/pin_order.py $(LAYOUT_BUILD)/huia_acc/final.def $(HANDOFF)/huia_acc_pins.csv
-	cp doc/plan.rst $(HANDOFF)/plan.rst
 	$(MAKE) --no-print-directory flat-timing FLAT_REPORTS=$(HANDOFF)/timing
+	python3 scripts/budget_table.py $(foreach level,huia_acc $(HANDOFF_LEVELS),--level $(level)=signoff/$(level).toml) \
+		$(foreach mode,func shift,$(foreach corner,slow fast,--reference $(HANDOFF)/timing/flat_timing_$(mode)_$(corner).log)) \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,\
+			--insertion $(LAYOUT_BUILD)/$(level)/abstract/$(level)_$(corner)_insertion.txt)) \
+		--out $(HANDOFF)/budgets.csv
 	@echo "handoff: views in $(HANDOFF)"

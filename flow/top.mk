@@ -179,6 +179,32 @@ port-groups: flat-timing
 		--flat $(FLAT_REPORTS)/flat_timing_func_slow.log --flat $(FLAT_REPORTS)/flat_timing_func_fast.log \
 		--views $(FLAT_REPORTS)/views/flat_timing_func_slow.log --views $(FLAT_REPORTS)/views/flat_timing_func_fast.log
 
+# The strip's own timing views against flat timing, each port group with its ports at the clock edge at
+# the strip's port. A view may be pessimistic by VIEW_PESSIMISM ps at most and optimistic nowhere.
+VIEW_CHECK ?= build/view_check
+VIEW_DIR ?= $(TOP_DIR)/abstract
+VIEW_PESSIMISM ?= 10
+VIEW_SDC ?= scripts/view_check.sdc
+view_check_env = $(call flat_env,$(1),func) FLAT_SDC=$(VIEW_SDC) FLAT_REPORTS=$(VIEW_CHECK)/$(2)
+view_check_run = env $(call view_check_env,$(1),$(2)) $(3) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	scripts/flat_timing.tcl > $(VIEW_CHECK)/$(2)_$(1).log 2>&1 || true; \
+	grep -h "^flat_timing: group" $(VIEW_CHECK)/$(2)_$(1).log || { echo "view_check: FAIL: $(2) $(1) gave no result"; failed=1; };
+
+.PHONY: view-check
+view-check:
+	mkdir -p $(VIEW_CHECK)/flat $(VIEW_CHECK)/view
+	python3 scripts/view_wrapper.py --netlist $(call FLAT_NETLIST,$(TOP_LEVEL)) --top $(TOP_LEVEL) \
+		--wrapper $(TOP_LEVEL)_view --out $(VIEW_CHECK)/wrapper.v
+	@failed=0; \
+	$(foreach corner,slow fast,$(call view_check_run,$(corner),flat,)) \
+	$(foreach corner,slow fast,$(call view_check_run,$(corner),view,FLAT_NETLISTS=$(VIEW_CHECK)/wrapper.v \
+		FLAT_TOP=$(TOP_LEVEL)_view FLAT_SPEFS= \
+		FLAT_LIBS="$(FLAT_LIBS_$(corner)) $(VIEW_DIR)/$(TOP_LEVEL)_$(corner).lib")) \
+	exit $$failed
+	python3 scripts/compare_port_groups.py --tolerance $(VIEW_PESSIMISM) --max-optimism 0 \
+		--flat $(VIEW_CHECK)/flat_slow.log --flat $(VIEW_CHECK)/flat_fast.log \
+		--views $(VIEW_CHECK)/view_slow.log --views $(VIEW_CHECK)/view_fast.log
+
 # Latency and skew in the functional mode, one session a corner
 clock-report:
 	mkdir -p $(FLAT_REPORTS)
@@ -318,4 +344,7 @@ test-top-scripts:
 	@echo "test-top-scripts: drop entry without the sign-off's drop files"
 	! python3 scripts/ir_entry.py --ir tests/cases/top --rail VDD --partition u_slice0:23:150:13:108 > $(TOP_CASES)/ir_entry.log
 	grep -q "ir_entry: FAIL: .*VDD.voltage.csv" $(TOP_CASES)/ir_entry.log
-	@echo "test-top-scripts: 11 passed, 0 failed"
+	@echo "test-top-scripts: core pins out of the cores' order"
+	! python3 scripts/pin_order.py tests/cases/top/pins_swapped.def $(TOP_CASES)/pins.csv > $(TOP_CASES)/pins.log
+	grep -q "pin_order: FAIL: core 0's pins are not west to east" $(TOP_CASES)/pins.log
+	@echo "test-top-scripts: 12 passed, 0 failed"

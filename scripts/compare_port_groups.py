@@ -42,7 +42,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", action="append", required=True)
     parser.add_argument("--views", action="append", required=True)
-    parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="ps either way")
+    parser.add_argument("--max-optimism", type=float, help="ps that the views may read better than flat timing")
     args = parser.parse_args()
 
     try:
@@ -63,10 +64,15 @@ def main():
             failed += 1
             continue
         difference = flat[key] - views[key]
-        verdict = "pass" if abs(difference) <= args.tolerance else "FAIL"
+        optimism = args.tolerance if args.max_optimism is None else args.max_optimism
+        verdict = "pass" if -optimism <= difference <= args.tolerance else "FAIL"
         failed += verdict == "FAIL"
         say(f"{verdict}: {' '.join(key):28s} {views[key]:8.1f} {flat[key]:8.1f} {difference:7.1f}")
-    say(f"{len(views) - failed} agreed within {args.tolerance} ps, {failed} failed")
+    if args.max_optimism is None:
+        say(f"{len(views) - failed} agreed within {args.tolerance} ps, {failed} failed")
+    else:
+        say(f"{len(views) - failed} within {args.tolerance} ps pessimistic and {args.max_optimism} ps optimistic, "
+            f"{failed} failed")
     return 1 if failed else 0
 
 

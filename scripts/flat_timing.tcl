@@ -69,10 +69,14 @@ foreach check $::env(FLAT_CHECKS) {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 # Report the reference of the port budgets and the worst slack of each port group
-set reference [lindex $::core_outside end]
-puts [format "flat_timing: %s %s: reference clk_core %.1f ps at %s, mean of all registers %.1f ps" $mode $corner \
-  [expr { ([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 }] \
-  [get_full_name $reference] [mean_clock_arrival clk_core]]
+if { [lsearch -exact $::core_outside -reference_pin] >= 0 } {
+  set reference [lindex $::core_outside end]
+  puts [format "flat_timing: %s %s: reference clk_core %.1f ps at %s, mean of all registers %.1f ps" $mode $corner \
+    [expr { ([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 }] \
+    [get_full_name $reference] [mean_clock_arrival clk_core]]
+} else {
+  puts "flat_timing: $mode $corner: reference clk_core at its port"
+}
 set groups {
   core_inputs {core?_valid core?_done core?_dest* core?_addr* core?_data*}
   core_ready {core?_ready}

@@ -5,6 +5,10 @@ import re
 import sys
 
 
+# Pin order of every core port, west to east, as the cores have it
+CORE_ORDER = ["valid", "ready", "done", "dest", "addr", "data"]
+
+
 def read_pins(path):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -53,6 +57,31 @@ def main():
             handle.write(f"{edge},{index[edge]},{name},{layer},{x:.3f},{y:.3f}\n")
     print(f"pin_order: {len(pins)} signal pins written to {args.csv_file}")
 
+    # Check the edges and the cores' pin order against the DEF
+    failed = 0
+    for edge, x, y, layer, name in pins:
+        base = re.sub(r"\[\d+\]$", "", name)
+        wanted = "north" if base.startswith("core") else "south" if base.startswith("spad") else "west"
+        if edge != wanted:
+            print(f"pin_order: FAIL: {name} is on the {edge} edge, not the {wanted} edge")
+            failed += 1
+    cores = sorted({re.match(r"core(\d+)_", pin[4]).group(1) for pin in pins if re.match(r"core\d+_", pin[4])})
+    for core in cores:
+        placed = [pin for pin in pins if pin[4].startswith(f"core{core}_")]
+        expected = sorted(placed, key=lambda pin: (CORE_ORDER.index(re.sub(r"\[\d+\]$", "", pin[4])[len(f"core{core}_"):]),
+                                                   int(re.search(r"\[(\d+)\]$", pin[4]).group(1)) if "[" in pin[4] else 0))
+        if [pin[4] for pin in sorted(placed, key=lambda pin: pin[1])] != [pin[4] for pin in expected]:
+            print(f"pin_order: FAIL: core {core}'s pins are not west to east in the order {' '.join(CORE_ORDER)}")
+            failed += 1
+        else:
+            print(f"pin_order: core {core}: {len(placed)} pins west to east in the cores' order, "
+                  f"{min(pin[1] for pin in placed):.3f} to {max(pin[1] for pin in placed):.3f} um")
+    if not cores:
+        print("pin_order: FAIL: no core port in the DEF")
+        failed += 1
+    print(f"pin_order: {'FAIL' if failed else 'PASS'}: {failed} faults")
+    return 1 if failed else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

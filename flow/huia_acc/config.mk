@@ -16,6 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/acc_slice/abstra
 	$(PARTITION_VIEWS)/acc_drain/abstract/acc_drain_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/acc_slice/abstract/acc_slice_fast.lib \
 	$(PARTITION_VIEWS)/acc_drain/abstract/acc_drain_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/acc_slice/abstract/acc_slice_typical.lib \
+	$(PARTITION_VIEWS)/acc_drain/abstract/acc_drain_typical.lib
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/acc_slice/abstract/acc_slice_slow.lib \
 	$(PARTITION_VIEWS)/acc_drain/abstract/acc_drain_slow.lib
 
