@@ -24,35 +24,71 @@ whole flow of both levels first if needed. The views are collected in
      - Contents
    * - Layout
      - ``huia_acc.gds``
-     - the strip with both partitions and every macro merged
+     - the strip with both partitions and every macro merged (the macros'
+       cells are empty, since the kit has only their LEF)
    * - Abstract
      - ``huia_acc.lef``
-     - outline, pins, routing and power obstructions up to M9
+     - outline, signal pins, routing obstructions up to M9, and the VDD and
+       VSS pins on the M9 straps where the bumps land
    * - Timing
-     - ``huia_acc_slow.lib``, ``huia_acc_fast.lib``
-     - timing views at the SS and FF corners, written one corner a session
-       from an SDC without driving cells
-   * - Netlist
-     - ``huia_acc.v``
-     - the routed netlist of the top, with ``acc_slice.v`` and
-       ``acc_drain.v`` for the partitions
+     - ``huia_acc_slow.lib``, ``huia_acc_fast.lib``, ``huia_acc_typical.lib``
+     - timing views at SS, FF and TT, each written in a session of its own
+       from the sign-off's parasitics of that corner and from constraints
+       without driving cells. ``make view-check`` compares them with flat
+       timing: see Timing views below
+   * - Netlists
+     - ``huia_acc.v``, ``acc_slice.v``, ``acc_drain.v``
+     - the routed netlists of the three levels
    * - Parasitics
-     - ``huia_acc_slow.spef``, ``huia_acc_fast.spef`` and the same for
-       ``acc_slice`` and ``acc_drain``
-     - extracted parasitics of every level, for flat timing
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef`` for
+       each level
+     - extracted parasitics of every level, for flat timing (one set of RC
+       rules serves every corner)
    * - Constraints
-     - ``huia_acc.sdc``
+     - ``huia_acc_func.sdc``, ``huia_acc_shift.sdc``
      - clocks, port delays and modes of the strip, in ps and fF
    * - Pin order
      - ``huia_acc_pins.csv``
-     - every signal pin with its edge, layer and position
-   * - Budgets and timing
-     - ``budgets.rst``, ``timing/``
-     - the partition port budget table and the flat timing reports at both
-       corners
+     - every signal pin with its edge, layer and position, checked against
+       the DEF: the core groups on the north edge in the cores' pin order,
+       the scratchpad port on the south edge, the rest on the west edge
+   * - Budgets
+     - ``budgets.csv``
+     - every port group of the strip and of each partition with its budget
+       in each mode and the clock arrival that it counts from
+   * - Flat timing
+     - ``timing/``
+     - flat timing at SS and FF in both modes, with the worst paths and the
+       worst slack of each port group
 
 For flat timing you read the three netlists, link the top and read each
 level's parasitics, the partitions' with the instance path of every copy.
+
+Timing views
+============
+
+``make view-check`` times every port group of the strip twice with the ports
+at the clock edge at the strip's clock port: on the strip's timing view and
+flat on the extracted layout of all three levels. On the layout of run
+``huia_acc_spine`` the two agree within 10.3 ps. The groups of the top's own
+logic (AHB-Lite) agree within 2.1 ps. The views of the core and scratchpad
+groups read 1.3 to 7.8 ps more hold slack than flat timing on the outputs
+(``core_ready``, ``spad_*``, ``ahb_hreadyout`` and ``ahb_hrdata``), which is
+optimistic, and are pessimistic by up to 10.3 ps elsewhere.
+
+=========================  ===================  ==================
+Group and check            View against flat    Direction
+=========================  ===================  ==================
+``core_ready`` hold, SS    +7.8 ps              optimistic
+``core_ready`` hold, FF    +4.1 ps              optimistic
+``spad_*`` outputs hold    +1.9 to +3.0 ps      optimistic
+``ahb`` outputs hold       +1.3 to +1.4 ps      optimistic
+``core_ready`` setup, SS   -10.3 ps             pessimistic
+other groups               -0.0 to -5.8 ps      pessimistic
+=========================  ===================  ==================
+
+Until the view is corrected, add 8 ps to the strip's output hold
+requirements when you time the cluster with the view.
 
 Outline and pins
 ================
@@ -193,11 +229,23 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
+Each partition's own drop is measured by its sign-off run (0.77% in a slice
+and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
+solver loads each partition at one node in its middle, and 0.86% by the
+project's own solver with each partition drawing along its supply stripes
+(``make grid-drop``, ``runs/huia_acc_ir_load.rst``). The strip draws about
+329 mW at the workload, about 4.3 W/mm2.
+
+Every timing and power figure that includes an accumulator or table macro
+rests on the kit's typical-only views of those macros, derated by 10% at SS
+and FF, and is an estimate.
+
 Scan
 ====
 
 The strip has 23 chains, each with its own pin pair on the west edge (46
 scan data pins), and each chain stays within one partition and one clock
 domain. You shift chains 0 to 21 with ``clk_core`` and chain 22 with
-``clk_fabric``. The chain map and the expected lengths are in the
+``clk_fabric``, with ``scan_en`` and ``test_mode`` at 1. The longest chain
+has 1,407 flops, 14.1 us a pattern at 100 MHz. The chain map and the expected lengths are in the
 specification, section Scan structure.

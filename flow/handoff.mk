@@ -8,13 +8,17 @@ handoff_variant = $$(if cmp -s $(call level_variant,$(1),eco)/6_final.def $(LAYO
 
 .PHONY: handoff top-abstract
 
-# Views of the routed top, one corner a session
+# Views of the routed top, one corner a session, on the sign-off's parasitics of that corner, so that the
+# view and flat timing read the same wires
 top-abstract: $(LAYOUT_BUILD)/huia_acc/final.def
 	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=slow \
+		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/SS.spef \
 		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_slow run)
 	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=fast \
+		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/FF.spef \
 		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_fast run)
 	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=typical \
+		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/TT.spef \
 		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_typical run)
 
 # Collect the views, the constraints, the pin order, the budget table and the timing reports

@@ -30,10 +30,15 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$::env(DESIGN_NAME)_$corner.spef
+# Take the sign-off's parasitics where they are given, so that the view and flat timing read the same wires
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
+  file copy -force $::env(ABSTRACT_SPEF) $out/$::env(DESIGN_NAME)_$corner.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/$::env(DESIGN_NAME)_$corner.spef
+}
 read_spef $out/$::env(DESIGN_NAME)_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 
