@@ -74,3 +74,7 @@ huia_acc_spine,huia_acc,cts,34.7,,20.0,,,,2026-12-26
 huia_acc_spine,huia_acc,final,40.0,0.0,9.5,0,0,,2026-12-26
 huia_acc_spine,huia_acc,signoff,56.0,0.0,9.8,,0,1870.4,2026-12-26
 huia_acc_spine,flat,final,16.6,0.0,10.6,,,,2026-12-26
+make_signoff_2,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
+make_signoff_2,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
+make_signoff_2,huia_acc,signoff,56.0,0.0,9.8,,0,1870.4,2026-12-26
+make_signoff_2,flat,final,16.6,0.0,10.6,,,,2026-12-26
