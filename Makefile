@@ -150,12 +150,16 @@ OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-to
 signoff:
 	$(MAKE) --no-print-directory signoff-huia_acc
 	$(MAKE) --no-print-directory $(OWN_CHECKS) handoff
+	$(MAKE) --no-print-directory view-check
 
-signoff-acc_slice: abstract-acc_slice
+# A partition's views come after its sign-off run, whose parasitics they read
+signoff-acc_slice: eco-acc_slice
 	$(SIGNOFF) run signoff/acc_slice.toml -j $(THREADS) --out build/signoff/acc_slice
+	$(MAKE) --no-print-directory abstract-acc_slice
 
-signoff-acc_drain: abstract-acc_drain
+signoff-acc_drain: eco-acc_drain
 	$(SIGNOFF) run signoff/acc_drain.toml -j $(THREADS) --out build/signoff/acc_drain
+	$(MAKE) --no-print-directory abstract-acc_drain
 
 # The ECO stage repairs only where the routed top fails, and the committed bump points must match its grid
 signoff-huia_acc: signoff-acc_slice signoff-acc_drain

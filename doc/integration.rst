@@ -72,23 +72,27 @@ at the clock edge at the strip's clock port: on the strip's timing view and
 flat on the extracted layout of all three levels. On the layout of run
 ``huia_acc_spine`` the two agree within 10.3 ps. The groups of the top's own
 logic (AHB-Lite) agree within 2.1 ps. The views of the core and scratchpad
-groups read 1.3 to 7.8 ps more hold slack than flat timing on the outputs
-(``core_ready``, ``spad_*``, ``ahb_hreadyout`` and ``ahb_hrdata``), which is
-optimistic, and are pessimistic by up to 10.3 ps elsewhere.
+groups read up to 7.8 ps more slack than flat timing on the outputs' hold
+(``core_ready``, ``spad_*``, ``ahb_hreadyout`` and ``ahb_hrdata``) and 2.9 ps
+more on the core inputs' setup, which is optimistic, and are pessimistic by
+up to 10.3 ps elsewhere.
 
 =========================  ===================  ==================
 Group and check            View against flat    Direction
 =========================  ===================  ==================
 ``core_ready`` hold, SS    +7.8 ps              optimistic
 ``core_ready`` hold, FF    +4.1 ps              optimistic
+core inputs setup, SS      +2.9 ps              optimistic
 ``spad_*`` outputs hold    +1.9 to +3.0 ps      optimistic
 ``ahb`` outputs hold       +1.3 to +1.4 ps      optimistic
+``ahb`` inputs setup, SS   +0.2 ps              optimistic
 ``core_ready`` setup, SS   -10.3 ps             pessimistic
-other groups               -0.0 to -5.8 ps      pessimistic
+other groups               -0.6 to -5.8 ps      pessimistic
 =========================  ===================  ==================
 
-Until the view is corrected, add 8 ps to the strip's output hold
-requirements when you time the cluster with the view.
+Until the view is corrected, time the cluster with 8 ps of extra hold
+margin on the strip's outputs and 3 ps of extra setup margin on its core
+inputs.
 
 Outline and pins
 ================

@@ -7,6 +7,7 @@ LAYOUT_ROOT := $(abspath .)
 LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout
 LAYOUT_SYNTH := $(LAYOUT_ROOT)/build/synth
 LAYOUT_THREADS ?= $(if $(THREADS),$(THREADS),4)
+ABSTRACT_SIGNOFF ?= build/signoff
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -134,18 +135,22 @@ $(LAYOUT_BUILD)/$(1)/final.def: $(call level_results,$(1))/6_final.odb $(call st
 	cp $(call level_variant,$(1),eco)/6_final.def $$@
 	$(MAKE) --no-print-directory picture-$(1) LAYOUT_PICTURE_DEF=$$@ LAYOUT_PICTURE_PNG=$(LAYOUT_BUILD)/$(1)/routed.png
 
-# Partition views of the final layout, one corner a session
+# Partition views of the final layout, one corner a session. Where the level's sign-off run has extracted
+# this layout, the views read its parasitics, so that the views and flat timing read the same wires; the
+# flow's own extraction left the slice's core_ready arcs 8 to 10 ps off flat timing.
 abstract-$(1): eco-$(1)
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib
 
 $(call content_stamp,abstract_$(1),flow/scripts/write_abstract.tcl)
 $(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/final.def $(call stamp,abstract_$(1))
-	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=slow \
-		ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_slow run)
-	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=fast \
-		ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_fast run)
-	$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=typical \
-		ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_typical run)
+	$(foreach corner,slow:SS fast:FF typical:TT,\
+		spef=$(LAYOUT_ROOT)/$(ABSTRACT_SIGNOFF)/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef; \
+		if [ ! $$$$spef -nt $(LAYOUT_BUILD)/$(1)/final.def ]; then spef=; fi; \
+		echo "abstract: $(1) $(word 1,$(subst :, ,$(corner))) view from $$$${spef:-the flow's extraction}"; \
+		$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \
+			ABSTRACT_CORNER=$(word 1,$(subst :, ,$(corner))) ABSTRACT_SPEF=$$$$spef \
+			ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb \
+			RUN_LOG_NAME_STEM=7_abstract_$(word 1,$(subst :, ,$(corner))) run);)
 
 # Trial global route for the congestion map
 congestion-$(1):
