@@ -8,6 +8,8 @@ LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout
 LAYOUT_SYNTH := $(LAYOUT_ROOT)/build/synth
 LAYOUT_THREADS ?= $(if $(THREADS),$(THREADS),4)
 ABSTRACT_SIGNOFF ?= build/signoff
+# yes: take the sign-off run's parasitics for the views even where the layout's files are newer than the run
+ABSTRACT_FROM_SIGNOFF ?=
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -145,8 +147,8 @@ $(call content_stamp,abstract_$(1),flow/scripts/write_abstract.tcl)
 $(LAYOUT_BUILD)/$(1)/abstract/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/final.def $(call stamp,abstract_$(1))
 	$(foreach corner,slow:SS fast:FF typical:TT,\
 		spef=$(LAYOUT_ROOT)/$(ABSTRACT_SIGNOFF)/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef; \
-		if [ ! $$$$spef -nt $(LAYOUT_BUILD)/$(1)/final.def ]; then spef=; fi; \
-		echo "abstract: $(1) $(word 1,$(subst :, ,$(corner))) view from $$$${spef:-the flow's extraction}"; \
+		if [ ! -f $$$$spef ] || { [ ! $$$$spef -nt $(LAYOUT_BUILD)/$(1)/final.def ] && [ "$(ABSTRACT_FROM_SIGNOFF)" != yes ]; }; then spef=; fi; \
+		echo "abstract: $(1) $(word 1,$(subst :, ,$(corner))) view from $$$${spef:-its own extraction}"; \
 		$(call layout_make,$(1),RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \
 			ABSTRACT_CORNER=$(word 1,$(subst :, ,$(corner))) ABSTRACT_SPEF=$$$$spef \
 			ABSTRACT_DB=$(call level_variant,$(1),eco)/6_final.odb \
