@@ -71,49 +71,52 @@ Results
 -------
 
 Routed and extracted, from ``make clock-report`` on the sign-off run's
-parasitics (mean register arrival of each level, in ps):
+parasitics (mean register arrival of each level, in ps; the final run is
+``huia_acc_spine_views``, below):
 
-==================  ===================  ==================  ===================
-Level               ``make_signoff_1``   ``huia_acc_spine``  ``huia_acc_spine``
-                    SS                   SS                  FF
-==================  ===================  ==================  ===================
-top registers       604 to 703 (range)   625.5               357.2
-``u_slice0``        pin at 472.4         629.7 (pin 475.8)   361.4 (pin 272.3)
-``u_slice1``        pin at 389.8         628.5 (pin 475.1)   361.9 (pin 272.5)
-``u_drain``         pin at 451.2         633.1 (pin 481.9)   364.5 (pin 275.7)
-``u_slice2``        pin at 366.0         629.1 (pin 474.7)   360.9 (pin 271.2)
-``u_slice3``        pin at 471.2         622.7 (pin 468.3)   359.0 (pin 269.7)
-spread of means     about 140            10.4                7.3
-==================  ===================  ==================  ===================
+==================  ===================  ======================  ======================
+Level               ``make_signoff_1``   ``huia_acc_spine_views``  ``huia_acc_spine_views``
+                    SS                   SS                      FF
+==================  ===================  ======================  ======================
+top registers       604 to 703 (range)   628.6                   359.8
+``u_slice0``        pin at 472.4         631.5 (pin 477.6)       364.7 (pin 275.8)
+``u_slice1``        pin at 389.8         629.3 (pin 473.4)       358.3 (pin 267.9)
+``u_drain``         pin at 451.2         631.8 (pin 480.6)       364.6 (pin 275.8)
+``u_slice2``        pin at 366.0         628.3 (pin 473.8)       361.1 (pin 271.4)
+``u_slice3``        pin at 471.2         620.9 (pin 466.4)       358.6 (pin 269.2)
+spread of means     about 140            10.9                    6.4
+==================  ===================  ======================  ======================
 
 The spread is inside the budget of 30 ps (specification, Skew budget).
 
 Port groups, worst slack in ps, top on the partitions' views against flat
 timing, functional mode:
 
-======================  =======================  ======================
-Group and check         ``make_signoff_1``       ``huia_acc_spine``
-                        views / flat             views / flat
-======================  =======================  ======================
-reference at SS         649.3 / 604.3            625.5 / 625.5
-reference at FF         381.1 / 356.4            357.2 / 357.2
-core inputs, setup SS   117.0 / 159.2            115.7 / 113.2
-core inputs, hold FF    34.0 / 11.2              17.8 / 19.6
-core ready, setup SS    67.9 / 32.0              149.4 / 158.2
-core ready, hold SS     170.9 / 208.1            147.1 / 139.6
-core ready, hold FF     76.9 / 103.6             77.4 / 74.0
-spad outputs, setup SS  153.2 / 132.2            136.3 / 140.3
-spad outputs, hold FF   89.8 / 127.0             95.3 / 93.4
-spad_ready, hold FF     27.3 / 5.0               9.8 / 10.6
-======================  =======================  ======================
+======================  ====================  ====================  ======================
+Group and check         ``make_signoff_1``    ``huia_acc_spine``    ``huia_acc_spine_views``
+                        views / flat          views / flat          views / flat
+======================  ====================  ====================  ======================
+reference at SS         649.3 / 604.3         625.5 / 625.5         628.6 / 628.6
+reference at FF         381.1 / 356.4         357.2 / 357.2         359.8 / 359.8
+core inputs, setup SS   117.0 / 159.2         115.7 / 113.2         109.3 / 108.6
+core inputs, hold FF    34.0 / 11.2           17.8 / 19.6           19.6 / 20.9
+core ready, setup SS    67.9 / 32.0           149.4 / 158.2         149.8 / 151.8
+core ready, hold SS     170.9 / 208.1         147.1 / 139.6         159.9 / 158.5
+core ready, hold FF     76.9 / 103.6          77.4 / 74.0           79.2 / 78.2
+spad outputs, setup SS  153.2 / 132.2         136.3 / 140.3         128.2 / 129.7
+spad outputs, hold FF   89.8 / 127.0          95.3 / 93.4           96.6 / 96.0
+spad_ready, hold FF     27.3 / 5.0            9.8 / 10.6            4.4 / 5.3
+======================  ====================  ====================  ======================
 
-Every group agrees within 4.0 ps but ``core_ready`` at SS, where the slice's
-view differs from flat timing by 8.8 ps (setup, the view pessimistic) and
-7.5 ps (hold at SS, the view optimistic with 139.6 ps left). ``core_ready``
-is also cleared from the ``rst_core`` input (DR-26), and the view's arc
-from the clock pin to it is 10 ps longer than the early path that flat
-timing reads. That miss stays listed (``port-groups`` in
-``signoff/pending``).
+With one reference pin, every group agreed within 4.0 ps but ``core_ready``
+at SS, where the slice's view and flat timing differed by 8.8 ps (setup) and
+7.5 ps (hold). The cause was the views' own extraction: the flow wrote each
+partition's views from its own extraction of the routed partition, while flat
+timing reads the sign-off run's parasitics. A slice view written from the
+slice's sign-off SPEF gave ``core_ready`` within 2.0 ps and 1.5 ps. The
+partitions' views are now written after their sign-off runs, from those
+runs' parasitics, and the top was laid out again on them (run
+``huia_acc_spine_views``): every port group agrees within 2.0 ps.
 
 ECO margins and hold buffers
 ----------------------------
@@ -121,20 +124,20 @@ ECO margins and hold buffers
 With one reference, the ECO stage's margins of 40 ps and 35 ps were removed.
 It now repairs only what fails on the extracted layout and repairs hold to
 5 ps, the tolerance of ``make port-groups``. On the final layout it found
-nothing to repair (``ECO before: slow setup 40.0 ps, hold 44.3 ps; fast hold
-9.5 ps``). ``make hold-buffers`` counts the hold buffers of the routed top by
+nothing to repair (``ECO before: slow setup 58.7 ps, TNS 0.0 ps, hold 38.8
+ps; fast setup 262.2 ps, TNS 0.0 ps, hold 2.4 ps`` in ``huia_acc_spine_views``). ``make hold-buffers`` counts the hold buffers of the routed top by
 path:
 
-=========================  ==================  ===================  ==================
-Path                       ``make_signoff_1``  ``huia_acc_spine_rvt``  ``huia_acc_spine``
-=========================  ==================  ===================  ==================
-input port to partition    563                 1,271                1,325
-partition to output port   1,402               1,266                1,078
-partition to partition     325                 0                    0
-input port to top          9                   11                   11
-inside the top             171                 142                  158
-total                      2,470               2,690                2,572
-=========================  ==================  ===================  ==================
+=========================  ==================  ======================  ==================  ========================
+Path                       ``make_signoff_1``  ``huia_acc_spine_rvt``  ``huia_acc_spine``  ``huia_acc_spine_views``
+=========================  ==================  ======================  ==================  ========================
+input port to partition    563                 1,271                   1,325               1,125
+partition to output port   1,402               1,266                   1,078               1,101
+partition to partition     325                 0                       0                   0
+input port to top          9                   11                      11                  14
+inside the top             171                 142                     158                 147
+total                      2,470               2,690                   2,572               2,387
+=========================  ==================  ======================  ==================  ========================
 
 Between partitions no hold buffer is left. On the port paths the count did
 not fall: the ports' minimum delays are 0 against the outside clock (the
@@ -162,25 +165,27 @@ Congestion
 ----------
 
 ``make congestion-picture-huia_acc`` draws the router's gcell map of the top
-(``runs/pictures/huia_acc_congestion.png``). The layout tool's heat map
-cannot be saved in a picture session, so the map is drawn from the router's
-gcells by ``scripts/congestion_map.py``. The south channel is fullest 18 to
-30 um west of the drain, under the east end of ``u_slice1``. ``make
-channel-buses`` gives the routed wire there, at the tightest cut
-(x = 270.9 um):
+(``runs/pictures/huia_acc_congestion.png``, run ``huia_acc_spine_views``).
+The layout tool's heat map cannot be saved in a picture session, so the map
+is drawn from the router's gcells by ``scripts/congestion_map.py``. The south
+channel is fullest 18 to 30 um west of the drain, under the east end of
+``u_slice1``. ``make channel-buses`` gives the routed wire there, at the
+tightest cut (x = 270.5 um):
 
 =====================================  ====================
 Bus at the cut                         Tracks (M2, M4, M6)
 =====================================  ====================
-drain arbiter (top logic)              134 (56, 59, 19)
-``u_slice1/drain_rsp_data``            96 (30, 37, 29)
-``u_rsp_station0``                     94 (22, 39, 33)
-other top logic                        51 (25, 16, 10)
-``u_slice0/drain_rsp_data``            26 (4, 13, 9)
-``clk_core`` spine                     11 (2, 0, 9)
+drain arbiter (top logic)              138 (51, 67, 20)
+``u_slice1/drain_rsp_data``            100 (25, 41, 34)
+``u_rsp_station0``                     99 (31, 34, 34)
+other top logic                        56 (28, 17, 11)
+``u_slice0/drain_rsp_data``            23 (7, 8, 8)
+``clk_core`` spine                     9 (2, 1, 6)
 =====================================  ====================
 
-Over the whole south channel the four slices' response buses take 52% of the
-routed track length. The map counts 404 gcells over the router's reserved
-capacity in the south channel and 61 in the north strip. None is over the
-real capacity, and detailed routing is clean.
+Over the whole south channel the four slices' response buses and their
+stations take about half of the routed track length. The flow's global route
+counts 297 gcells of the south channel over the derated capacity (230 with
+the stock tree, 327 in ``huia_acc_spine``), and the map 370 in the south
+channel and 18 in the north strip. None is over the real capacity, and
+detailed routing is clean.

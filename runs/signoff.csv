@@ -35,16 +35,16 @@ huia_acc,bench_border_latency_cycles,6
 huia_acc,bench_psum_beats_per_cycle,4
 huia_acc,bench_release_latency_cycles,24
 huia_acc,bench_results_per_cycle,4
-huia_acc,cell_area_um2,1870.35
+huia_acc,cell_area_um2,1860.73
 huia_acc,core_area_um2,73962.1
 huia_acc,die_area_um2,75658
 huia_acc,excepted_endpoints,368
 huia_acc,exceptions,22
-huia_acc,hold_slack_ns,0.009838
+huia_acc,hold_slack_ns,0.004928
 huia_acc,max_delays_ns,16.813
 huia_acc,period_ns,0.937
-huia_acc,power_mw,329.172
-huia_acc,setup_slack_ns,0.055977
+huia_acc,power_mw,329.16
+huia_acc,setup_slack_ns,0.063748
 huia_acc,synth_cells,3605
 huia_acc,timed_endpoints,9662
-huia_acc,wire_length_um,279849
+huia_acc,wire_length_um,279928
