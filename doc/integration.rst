@@ -69,30 +69,30 @@ Timing views
 
 ``make view-check`` times every port group of the strip twice with the ports
 at the clock edge at the strip's clock port: on the strip's timing view and
-flat on the extracted layout of all three levels. On the layout of run
-``huia_acc_spine`` the two agree within 10.3 ps. The groups of the top's own
-logic (AHB-Lite) agree within 2.1 ps. The views of the core and scratchpad
-groups read up to 7.8 ps more slack than flat timing on the outputs' hold
-(``core_ready``, ``spad_*``, ``ahb_hreadyout`` and ``ahb_hrdata``) and 2.9 ps
-more on the core inputs' setup, which is optimistic, and are pessimistic by
-up to 10.3 ps elsewhere.
+flat on the extracted layout of all three levels. The views of the partitions
+and of the strip are written from the sign-off runs' parasitics, so that both
+sides read the same wires. On the layout of run ``huia_acc_spine_views`` the
+two agree within 3.3 ps on every group, but the view reads up to 1.7 ps more
+slack than flat timing on eleven of the eighteen group checks, which is
+optimistic:
 
-=========================  ===================  ==================
-Group and check            View against flat    Direction
-=========================  ===================  ==================
-``core_ready`` hold, SS    +7.8 ps              optimistic
-``core_ready`` hold, FF    +4.1 ps              optimistic
-core inputs setup, SS      +2.9 ps              optimistic
-``spad_*`` outputs hold    +1.9 to +3.0 ps      optimistic
-``ahb`` outputs hold       +1.3 to +1.4 ps      optimistic
-``ahb`` inputs setup, SS   +0.2 ps              optimistic
-``core_ready`` setup, SS   -10.3 ps             pessimistic
-other groups               -0.6 to -5.8 ps      pessimistic
-=========================  ===================  ==================
+=========================  ===================
+Group and check            View against flat
+=========================  ===================
+``core_ready`` hold, SS    +1.7 ps
+``core_ready`` hold, FF    +1.4 ps
+core inputs setup, SS      +1.3 ps
+``spad_ready`` setup, SS   +1.1 ps
+``ahb`` outputs hold       +0.9 to +1.0 ps
+``ahb`` inputs hold        +0.3 to +0.6 ps
+``spad_*`` outputs hold    +0.6 ps
+``ahb`` inputs setup, SS   +0.3 ps
+other groups               -1.5 to -3.3 ps (pessimistic)
+=========================  ===================
 
-Until the view is corrected, time the cluster with 8 ps of extra hold
-margin on the strip's outputs and 3 ps of extra setup margin on its core
-inputs.
+With the views that the flow had extracted itself, the strip's view read up to
+7.8 ps optimistic. Until the view is corrected, time the cluster with 2 ps of
+extra margin on every port of the strip.
 
 Outline and pins
 ================
@@ -153,15 +153,15 @@ Clocks and resets
 
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
-clocked about 625 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, run ``huia_acc_spine``),
-within 10.4 ps of each other at SS and 7.3 ps at FF. The strip's port
+clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
+FF (mean register arrival, ``make clock-report``, run ``make_signoff_3``),
+the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The strip's port
 delays are measured from that mean arrival, not from the edge at the port.
 You must therefore either time the strip from its timing views, which carry
 the insertion in their clock-to-output and setup arcs, or balance your clock
 tree to the strip's registers by clocking the strip's port that much earlier
 than the cores and the scratchpad. If you balance at the port instead, a
-scratchpad output launched at about 625 ps misses its 375 ps budget by far.
+scratchpad output launched at about 629 ps misses its 375 ps budget by far.
 
 In scan shift both clock ports run at 10 ns (100 MHz) from the tester.
 Neither clock is divided or gated at the ports, and the strip synchronizes

@@ -96,7 +96,7 @@ the synthesized cells less buffers and ties).
      - 3,602
      - 3,605
      - 3,600
-     - 17,616
+     - 17,357
    * - Strip (``all_levels_cells``)
      - about 110,000
      - 82,180
@@ -1205,7 +1205,7 @@ Skew budget
 
 Every register of the strip, in the partitions and in the top, is clocked
 against one reference: the mean clock arrival over the strip's registers at
-each corner, about 645 ps at SS and 370 ps at FF. The top's constraints take
+each corner, about 629 ps at SS and 360 ps at FF. The top's constraints take
 it from the top's own registers and flat timing from all registers. Because
 every tap is matched to one arrival, the two means differ by a few ps. In
 both runs the port delays refer to a register of the top nearest the mean

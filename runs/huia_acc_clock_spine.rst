@@ -152,14 +152,22 @@ back. Removing surplus hold buffers is not done.
 Final figures
 -------------
 
-Sign-off of the top (``huia_acc_spine``): SIGNOFF OPEN, setup +56.0 ps (SS),
-hold +9.8 ps (FF), every check but ``ir`` passes (see
-``runs/huia_acc_ir_load.rst``). The run ``huia_acc_spine_rvt`` had given
-+51.5 ps and +7.5 ps, with the electrical faults above.
-Flat timing: +16.6 ps setup at SS, +38.8 ps hold at SS and +10.6 ps hold at
-FF in both modes. Global route: no overflow against the real capacity, 327
-gcells of the south channel over the derated capacity (230 before), and
-detailed routing with 0 violations.
+Sign-off of the top (``huia_acc_spine_views``): SIGNOFF OPEN, setup +63.7 ps
+(SS), hold +4.9 ps (FF), every check but ``ir`` passes (see
+``runs/huia_acc_ir_load.rst``). The runs ``huia_acc_spine`` and
+``huia_acc_spine_rvt`` had given +56.0 and +9.8 ps, and +51.5 and +7.5 ps
+with the electrical faults above. Flat timing: +16.6 ps setup at SS, +38.8 ps
+hold at SS and +5.3 ps hold at FF in both modes. Clock-path slew at most
+72.5 ps at SS. Global route: no overflow against the real capacity, and
+detailed routing with 0 violations. ``make signoff`` from a clean checkout
+repeats these figures (``runs/make_signoff_3.rst``).
+
+A first sign-off of this layout read the partitions' power from their views
+only (4.5 mW for the strip) and passed ``ir``, because the partitions' ECO
+stage had run again and rewritten their GDS, which their own runs had not
+judged (``levels: no run of its own has judged this GDS``). Their sign-off
+runs were repeated, and the top's run after them read 329.2 mW and 3.27% as
+before. That first run's figures were not kept.
 
 Congestion
 ----------
