@@ -82,3 +82,7 @@ huia_acc_spine_views,huia_acc,cts,,,20.0,,,,2026-12-26
 huia_acc_spine_views,huia_acc,final,58.7,0.0,2.4,0,0,,2026-12-26
 huia_acc_spine_views,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
 huia_acc_spine_views,flat,final,16.6,0.0,5.3,,,,2026-12-26
+make_signoff_3,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
+make_signoff_3,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
+make_signoff_3,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
+make_signoff_3,flat,final,16.6,0.0,5.3,,,,2026-12-26
