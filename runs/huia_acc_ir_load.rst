@@ -56,4 +56,5 @@ passes and ``make ir-total``, which takes the sign-off's top figure, fails.
 The strip draws about 329 mW at the workload over 0.0757 mm2, about
 4.3 W/mm2, each slice about 78 mW. The clock spine of this run did not change
 the grid, the bumps or the load, and the figures equal those of
-``make_signoff_1`` within 0.01 points.
+``make_signoff_1`` within 0.01 points. The final layout (runs
+``huia_acc_spine_views`` and ``make_signoff_3``) gives the same figures.
