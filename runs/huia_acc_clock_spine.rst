@@ -145,7 +145,7 @@ specification's limits allow no more), so with the partitions no longer early
 every input bit needs about three buffers at FF (8 ps of uncertainty, about
 18 ps of OCV on the capture clock and the flow's hold margin of 20 ps). The
 scratchpad outputs keep more than they need: at FF their worst hold slack is
-93.4 ps in flat timing, because the global route's repair inserted them
+93.4 ps in flat timing (96.0 ps in ``huia_acc_spine_views``), because the global route's repair inserted them
 before extraction and the ECO stage adds buffers but does not take them
 back. Removing surplus hold buffers is not done.
 
