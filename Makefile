@@ -149,7 +149,7 @@ OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-to
 
 signoff:
 	$(MAKE) --no-print-directory signoff-huia_acc
-	$(MAKE) --no-print-directory $(OWN_CHECKS) handoff view-check
+	$(MAKE) --no-print-directory $(OWN_CHECKS) handoff view-check test-view-check
 
 # A partition's views come after its sign-off run, whose parasitics they read
 signoff-acc_slice: eco-acc_slice

@@ -8,18 +8,31 @@ handoff_variant = $$(if cmp -s $(call level_variant,$(1),eco)/6_final.def $(LAYO
 
 .PHONY: handoff top-abstract
 
-# Views of the routed top, one corner a session, on the sign-off's parasitics of that corner, so that the
-# view and flat timing read the same wires
+# Views of the routed top, one corner a session. The abstract and the clock insertion come from the
+# routed database; the timing view from the flat netlists of all three levels and the sign-off's
+# parasitics of that corner, as flat timing reads them, so that its arcs do not pass through the
+# partitions' views. The guard band then widens every check and early clock-to-output time: the view
+# otherwise read up to 1.0 ps optimistic against flat timing (doc/integration.rst, Timing views).
+VIEW_GUARD ?= 1.5
+VIEW_CORNERS := slow fast typical
+strip_view_run = env $(call flat_env,$(1),func) VIEW_OUT=$(abspath $(TOP_DIR))/abstract/$(TOP_LEVEL)_$(1)_model.lib \
+	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/strip_view.tcl \
+	> $(TOP_DIR)/abstract/strip_view_$(1).log 2>&1 || { grep -h "FAIL" $(TOP_DIR)/abstract/strip_view_$(1).log; exit 1; }; \
+	grep -h "^strip_view: $(1): " $(TOP_DIR)/abstract/strip_view_$(1).log; \
+	python3 scripts/view_guard.py --guard $(VIEW_GUARD) --view $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1)_model.lib \
+		--out $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1).lib || exit 1;
+
+top_abstract_run = $(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \
+	ABSTRACT_CORNER=$(1) ABSTRACT_TIMING=no \
+	ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/$(FLAT_CORNER_$(1)).spef \
+	ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_$(1) run)
+
 top-abstract: $(LAYOUT_BUILD)/huia_acc/final.def
-	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=slow \
-		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/SS.spef \
-		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_slow run)
-	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=fast \
-		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/FF.spef \
-		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_fast run)
-	$(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl ABSTRACT_CORNER=typical \
-		ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/TT.spef \
-		ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_typical run)
+	$(call top_abstract_run,slow)
+	$(call top_abstract_run,fast)
+	$(call top_abstract_run,typical)
+	rm -f $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/abstract/$(TOP_LEVEL)_$(corner).lib)
+	@$(foreach corner,$(VIEW_CORNERS),$(call strip_view_run,$(corner)))
 
 # Collect the views, the constraints, the pin order, the budget table and the timing reports
 handoff: top-abstract

@@ -123,12 +123,14 @@ FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_PARTITIONS := u_slice0:acc_slice u_slice1:acc_slice u_slice2:acc_slice u_slice3:acc_slice u_drain:acc_drain
 FLAT_CORNER_slow := SS
 FLAT_CORNER_fast := FF
+FLAT_CORNER_typical := TT
 FLAT_CHECKS_slow := setup hold
 FLAT_CHECKS_fast := hold
 FLAT_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(FLAT_LIB_DIR)/asap7sc7p5t_$(kind)))
 FLAT_LIBS_slow := $(call FLAT_CELL_LIBS,SS)
 FLAT_LIBS_fast := $(call FLAT_CELL_LIBS,FF)
+FLAT_LIBS_typical := $(call FLAT_CELL_LIBS,TT)
 FLAT_MACRO_LIBS := $(FLAT_LIB_DIR)/fakeregfile_128x64.lib $(FLAT_LIB_DIR)/fakeram_256x64.lib
 FLAT_NETLIST = $(FLAT_SIGNOFF)/$(1)/layout/final.v
 FLAT_SPEF = $(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
@@ -204,6 +206,18 @@ view-check:
 	python3 scripts/compare_port_groups.py --tolerance $(VIEW_PESSIMISM) --max-optimism 0 \
 		--flat $(VIEW_CHECK)/flat_slow.log --flat $(VIEW_CHECK)/flat_fast.log \
 		--views $(VIEW_CHECK)/view_slow.log --views $(VIEW_CHECK)/view_fast.log
+
+# A view made wrong: the strip's views as written, with 3 ps taken off every check and added to every
+# early clock-to-output time, which the view check must refuse
+VIEW_WRONG ?= build/view_check_wrong
+.PHONY: test-view-check
+test-view-check:
+	mkdir -p $(VIEW_WRONG)/views
+	$(foreach corner,slow fast,python3 scripts/view_guard.py --guard -3 --view $(VIEW_DIR)/$(TOP_LEVEL)_$(corner)_model.lib \
+		--out $(VIEW_WRONG)/views/$(TOP_LEVEL)_$(corner).lib;)
+	! $(MAKE) --no-print-directory view-check VIEW_DIR=$(VIEW_WRONG)/views VIEW_CHECK=$(VIEW_WRONG) > $(VIEW_WRONG)/view_check.log 2>&1
+	grep "compare_port_groups: FAIL" $(VIEW_WRONG)/view_check.log
+	@echo "test-view-check: the view made 3 ps optimistic fails the view check"
 
 # Latency and skew in the functional mode, one session a corner
 clock-report:
@@ -347,4 +361,8 @@ test-top-scripts:
 	@echo "test-top-scripts: core pins out of the cores' order"
 	! python3 scripts/pin_order.py tests/cases/top/pins_swapped.def $(TOP_CASES)/pins.csv > $(TOP_CASES)/pins.log
 	grep -q "pin_order: FAIL: core 0's pins are not west to east" $(TOP_CASES)/pins.log
-	@echo "test-top-scripts: 12 passed, 0 failed"
+	@echo "test-top-scripts: guard band on a view without early clock-to-output times"
+	! python3 scripts/view_guard.py --guard 1.5 --view tests/cases/top/view_no_early.lib --out $(TOP_CASES)/view_no_early.lib \
+		> $(TOP_CASES)/view_guard.log
+	grep -q "view_guard: FAIL: pin q from clk has 0 early and 1 late" $(TOP_CASES)/view_guard.log
+	@echo "test-top-scripts: 13 passed, 0 failed"

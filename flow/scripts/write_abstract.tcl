@@ -50,7 +50,10 @@ foreach clock [all_clocks] {
 }
 close $handle
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+# A level whose view is written from flat netlists elsewhere leaves the Liberty out here
+if { ![info exists ::env(ABSTRACT_TIMING)] || $::env(ABSTRACT_TIMING) ne "no" } {
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+}
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
