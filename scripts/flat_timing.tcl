@@ -85,10 +85,21 @@ set groups {
   ahb_inputs {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
   ahb_outputs {ahb_hreadyout ahb_hrdata* ahb_hresp}
 }
+set group_report $reports/${mode}_${corner}_groups.rpt
+close [open $group_report w]
 foreach {group patterns} $groups {
   set ports [get_ports $patterns]
   set direction [get_property [lindex $ports 0] direction]
   set side [expr { $direction eq "input" ? "-from" : "-to" }]
+  # The worst paths of the group, for the hand-off
+  foreach check $::env(FLAT_CHECKS) {
+    set delay [expr { $check eq "setup" ? "max" : "min" }]
+    set handle [open $group_report a]
+    puts $handle "Port group $group, $check at $corner in mode $mode"
+    close $handle
+    report_checks -path_delay $delay $side $ports -group_path_count 3 -endpoint_path_count 1 \
+      -sort_by_slack -fields {slew cap fanout} -digits 1 -format full >> $group_report
+  }
   set line [format "flat_timing: group %s %s %s" $mode $corner $group]
   foreach check $::env(FLAT_CHECKS) {
     set delay [expr { $check eq "setup" ? "max" : "min" }]
