@@ -33,9 +33,17 @@ whole flow of both levels first if needed. The views are collected in
    * - Timing
      - ``huia_acc_slow.lib``, ``huia_acc_fast.lib``, ``huia_acc_typical.lib``
      - timing views at SS, FF and TT, each written in a session of its own
-       from the sign-off's parasitics of that corner and from constraints
-       without driving cells. ``make view-check`` compares them with flat
-       timing: see Timing views below
+       from the flat netlists, the sign-off's parasitics of that corner and
+       constraints without driving cells, with a 1.5 ps guard band.
+       ``make view-check`` compares them with flat timing: see Timing views
+       below
+   * - Partitions' views
+     - ``acc_slice.lef``, ``acc_drain.lef``, ``LEVEL_slow.lib``,
+       ``LEVEL_fast.lib``, ``LEVEL_typical.lib`` for each partition
+     - the partitions' abstracts and timing views, written after each
+       partition's sign-off run from its parasitics, one corner a session, as
+       the strip's layout used them; you need them only to time the strip
+       hierarchically
    * - Netlists
      - ``huia_acc.v``, ``acc_slice.v``, ``acc_drain.v``
      - the routed netlists of the three levels
@@ -58,8 +66,10 @@ whole flow of both levels first if needed. The views are collected in
        in each mode and the clock arrival that it counts from
    * - Flat timing
      - ``timing/``
-     - flat timing at SS and FF in both modes, with the worst paths and the
-       worst slack of each port group
+     - flat timing at SS and FF in both modes: the worst paths of each clock
+       group (``MODE_CORNER_setup.rpt``, ``_hold.rpt``), the three worst paths
+       of each port group (``MODE_CORNER_groups.rpt``) and each group's worst
+       slack (``flat_timing_MODE_CORNER.log``)
 
 For flat timing you read the three netlists, link the top and read each
 level's parasitics, the partitions' with the instance path of every copy.
@@ -67,32 +77,87 @@ level's parasitics, the partitions' with the instance path of every copy.
 Timing views
 ============
 
-``make view-check`` times every port group of the strip twice with the ports
-at the clock edge at the strip's clock port: on the strip's timing view and
-flat on the extracted layout of all three levels. The views of the partitions
-and of the strip are written from the sign-off runs' parasitics, so that both
-sides read the same wires. On the layout of run ``huia_acc_spine_views`` the
-two agree within 3.3 ps on every group, but the view reads up to 1.7 ps more
-slack than flat timing on eleven of the eighteen group checks, which is
-optimistic:
+``make handoff`` writes the strip's timing views one corner a session, from
+the routed netlists of all three levels and the sign-off runs' parasitics of
+that corner, read as flat timing reads them (``scripts/strip_view.tcl``), and
+from the functional constraints without driving cells. Their arcs therefore
+run through the partitions' own cells and wires, not through the partitions'
+views. The views carry no on-chip variation: your derates apply to them as
+to any cell. No port path of the strip leaves a memory, whose extra 10%
+derate a view could not carry; the script fails if one does.
 
-=========================  ===================
-Group and check            View against flat
-=========================  ===================
-``core_ready`` hold, SS    +1.7 ps
-``core_ready`` hold, FF    +1.4 ps
-core inputs setup, SS      +1.3 ps
-``spad_ready`` setup, SS   +1.1 ps
-``ahb`` outputs hold       +0.9 to +1.0 ps
-``ahb`` inputs hold        +0.3 to +0.6 ps
-``spad_*`` outputs hold    +0.6 ps
-``ahb`` inputs setup, SS   +0.3 ps
-other groups               -1.5 to -3.3 ps (pessimistic)
-=========================  ===================
+Written so, a view still read up to 1.0 ps more slack than flat timing on
+the layout of run ``make_signoff_3``, for two reasons. Its clock pins load
+your clock driver with their whole capacitance at once, where flat timing
+sees part of it behind the port wire's resistance, so the clock reaches the
+strip up to 0.9 ps later on the view (``ahb`` outputs hold: driver delay
+13.5 ps on the view, 12.6 ps flat). Its arcs are also interpolated between
+input slews 40 ps apart. Both make the view's clock late, which reads
+optimistic for setup at the inputs and for hold at the outputs. A guard band
+of 1.5 ps (``VIEW_GUARD`` in ``flow/handoff.mk``, ``scripts/view_guard.py``)
+is therefore added to every setup and hold check of the views and taken off
+every early clock-to-output time; the late clock-to-output times stay as
+written, since the late clock already makes them pessimistic. Each view's
+first line names the guard.
 
-With the views that the flow had extracted itself, the strip's view read up to
-7.8 ps optimistic. Until the view is corrected, time the cluster with 2 ps of
-extra margin on every port of the strip.
+``make view-check`` times every port group twice, with the ports at the clock
+edge at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded
+as the constraints say: on the strip's view and flat on the extracted layout
+of all three levels. On run ``release_1_0`` the view reads less slack than
+flat timing on all 18 group checks:
+
+=========================  ============  ============
+Group                      SS setup      SS hold / FF hold
+=========================  ============  ============
+core inputs                -0.9 ps       -2.5 / -2.2 ps
+``core{n}_ready``          -1.3 ps       -1.0 / -1.0 ps
+``spad_ready``             -1.1 ps       -2.2 / -2.1 ps
+``spad_*`` outputs         -1.9 ps       -1.6 / -1.4 ps
+``ahb`` inputs             -1.2 ps       -1.2 / -0.9 ps
+``ahb`` outputs            -1.6 ps       -0.4 / -0.5 ps
+=========================  ============  ============
+
+Timing the cluster with the views, you lose at most 2.5 ps on a port group
+against the layout, and gain nothing that the layout does not have. The check
+fails where a view reads more slack than flat timing or more than 10 ps
+less; ``make test-view-check`` makes the views 3 ps optimistic and shows it
+fail.
+
+Port budgets
+============
+
+``budgets.csv`` holds every port group of the strip and of each partition with
+its budget in each mode, as the sign-off configurations give them, and the
+clock arrival that each budget counts from. A budget is the external delay
+that the group may take: an input arrives at most the maximum after the
+reference and at least the minimum, and an output leaves the maximum for the
+receiver. The strip's references are the register clock pins nearest its
+mean register arrival, from flat timing; a partition's is its own mean
+register arrival after its clock pin, from its timing view. Run
+``release_1_0``:
+
+===========  ==========================  =====  ==============  ==============  ========================
+Level        Ports                       Mode   Inputs (ps)     Outputs (ps)    Reference (SS / FF)
+===========  ==========================  =====  ==============  ==============  ========================
+huia_acc     ``core*``                   func   0 to 420        0 to 420        628.6 / 359.8 ps
+huia_acc     ``spad_*``                  func   0 to 375        0 to 375        628.6 / 359.8 ps
+huia_acc     ``ahb_*``                   func   0 to 940        0 to 940        628.6 / 359.8 ps
+huia_acc     the rest                    func   0 to 50%        0 to 50%        628.6 / 359.8 ps
+huia_acc     all                         shift  0 to 4000       0 to 4000       628.6 / 359.8 ps
+acc_slice    links, drain, tokens,       func   0 to 562        0 to 562        176.3 / 102.7 ps after
+             slots, ``cfg_*``, reset,                                           the clock pin
+             scan
+acc_slice    the rest                    func   0 to 515        0 to 515        176.3 / 102.7 ps
+acc_slice    all                         shift  0 to 4000       0 to 4000       176.3 / 102.7 ps
+acc_drain    grants, requests,           func   0 to 562        0 to 562        174.4 / 102.1 ps after
+             responses, links, table,                                           the clock pin
+             ``cfg_*``, reset, scan
+acc_drain    the rest                    func   0 to 469        0 to 469        174.4 / 102.1 ps
+acc_drain    all                         shift  0 to 4000       0 to 4000       174.4 / 102.1 ps
+===========  ==========================  =====  ==============  ==============  ========================
+
+The strip's SS reference is ``u_reg_bridge_core.bridge_rdata[6]$_DFFE_PP_/CLK``
+and its FF reference a drain arbiter register; the file names both.
 
 Outline and pins
 ================
@@ -154,7 +219,7 @@ Clocks and resets
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
 clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, run ``make_signoff_3``),
+FF (mean register arrival, ``make clock-report``, runs ``make_signoff_3`` and ``release_1_0``),
 the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The strip's port
 delays are measured from that mean arrival, not from the edge at the port.
 You must therefore either time the strip from its timing views, which carry
@@ -233,7 +298,7 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
-Each partition's own drop is measured by its sign-off run (0.77% in a slice
+Each partition's own drop is measured by its sign-off run (run ``release_1_0``: 0.77% in a slice
 and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
 solver loads each partition at one node in its middle, and 0.86% by the
 project's own solver with each partition drawing along its supply stripes

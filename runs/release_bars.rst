@@ -31,3 +31,7 @@ sign-off's solver loads each partition at one node in its middle
 project's own solver gives 0.84% and 0.86% with the partitions drawing along
 their stripes, and the strip's timing views are still up to 1.7 ps optimistic
 (``make view-check``), which also keeps the hand-off from a release.
+
+This record is superseded by ``runs/release_1_0.rst``: there the views were
+written from the flat netlists with a guard band, the view check passed, and
+release 1.0 was issued with the same verdicts under the release bars.
