@@ -123,6 +123,17 @@ fails where a view reads more slack than flat timing or more than 10 ps
 less; ``make test-view-check`` makes the views 3 ps optimistic and shows it
 fail.
 
+What the check leaves out: it compares each group's worst path, not every
+port of the group; it drives the clock ports with ``BUFx4_ASAP7_75t_R``, and
+a weaker clock driver makes the clock pins' lumped load cost more than the
+0.9 ps measured here, so run ``make view-check`` with your own driver in
+``scripts/view_check.sdc`` if it is weaker; and it runs in the functional
+mode only. The views are functional-mode views: time scan shift with
+``huia_acc_shift.sdc`` on the netlists. The views also leave out the
+constraints' exceptions that name ``-through`` or ``-to`` (the clock-crossing
+bounds and the scan outputs' false setup paths), which can only make them
+tighter.
+
 Port budgets
 ============
 

@@ -2,7 +2,8 @@
 Huia-ACC release 1.0
 =====================
 
-Release 1.0 is the design at commit ``5e09f6d`` (git tag ``v1.0``). Every
+Release 1.0 (git tag ``v1.0``) is the design of commit ``5e09f6d``; the
+commits after it up to the tag change only documents and run records. Every
 figure on this page comes from run ``release_1_0`` (``runs/release_1_0.rst``):
 ``make -k signoff THREADS=10`` in a clean checkout of that commit, placed so
 that the sign-off found the locked limits, then ``make handoff`` in the same
@@ -80,6 +81,11 @@ Open items
      - The sign-off's bench may not reach inside the design, so
        ``tb/bank_wait_monitor.sv`` runs in ``make bench`` only
        (``runs/verification_3.rst``).
+   * - Scope of the view check
+     - each port group's worst path, functional mode, ``BUFx4`` clock driver
+     - The check does not compare every port, nor scan shift, nor a weaker
+       clock driver, whose larger resistance makes the clock pins' lumped
+       load cost more (``doc/integration.rst``, Timing views).
    * - Mutant survivors
      - listed in ``runs/verification_1.rst`` and ``runs/verification_2.rst``
      - none visible at the strip's ports in functional operation; the bars
