@@ -11,15 +11,17 @@ handoff_variant = $$(if cmp -s $(call level_variant,$(1),eco)/6_final.def $(LAYO
 # Views of the routed top, one corner a session. The abstract and the clock insertion come from the
 # routed database; the timing view from the flat netlists of all three levels and the sign-off's
 # parasitics of that corner, as flat timing reads them, so that its arcs do not pass through the
-# partitions' views. The guard band then widens every check and early clock-to-output time: the view
-# otherwise read up to 1.0 ps optimistic against flat timing (doc/integration.rst, Timing views).
+# partitions' views. The guard band then widens every check and early clock-to-output time: port by
+# port, the view otherwise read up to 0.7 ps optimistic for setup, 1.2 ps for the early
+# clock-to-output times and 1.8 ps for hold against flat timing (doc/integration.rst, Timing views).
 VIEW_GUARD ?= 1.5
+VIEW_HOLD_GUARD ?= 2.5
 VIEW_CORNERS := slow fast typical
 strip_view_run = env $(call flat_env,$(1),func) VIEW_OUT=$(abspath $(TOP_DIR))/abstract/$(TOP_LEVEL)_$(1)_model.lib \
 	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/strip_view.tcl \
 	> $(TOP_DIR)/abstract/strip_view_$(1).log 2>&1 || { grep -h "FAIL" $(TOP_DIR)/abstract/strip_view_$(1).log; exit 1; }; \
 	grep -h "^strip_view: $(1): " $(TOP_DIR)/abstract/strip_view_$(1).log; \
-	python3 scripts/view_guard.py --guard $(VIEW_GUARD) --view $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1)_model.lib \
+	python3 scripts/view_guard.py --guard $(VIEW_GUARD) --hold-guard $(VIEW_HOLD_GUARD) --view $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1)_model.lib \
 		--out $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1).lib || exit 1;
 
 top_abstract_run = $(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \

@@ -182,12 +182,13 @@ port-groups: flat-timing
 		--views $(FLAT_REPORTS)/views/flat_timing_func_slow.log --views $(FLAT_REPORTS)/views/flat_timing_func_fast.log
 
 # The strip's own timing views against flat timing, each port group with its ports at the clock edge at
-# the strip's port. A view may be pessimistic by VIEW_PESSIMISM ps at most and optimistic nowhere.
+# the strip's port, and each port's own worst slack. A view may be pessimistic by VIEW_PESSIMISM ps at
+# most and optimistic nowhere.
 VIEW_CHECK ?= build/view_check
 VIEW_DIR ?= $(TOP_DIR)/abstract
 VIEW_PESSIMISM ?= 10
 VIEW_SDC ?= scripts/view_check.sdc
-view_check_env = $(call flat_env,$(1),func) FLAT_SDC=$(VIEW_SDC) FLAT_REPORTS=$(VIEW_CHECK)/$(2)
+view_check_env = $(call flat_env,$(1),func) FLAT_SDC=$(VIEW_SDC) FLAT_REPORTS=$(VIEW_CHECK)/$(2) FLAT_PORT_SLACK=yes
 view_check_run = env $(call view_check_env,$(1),$(2)) $(3) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
 	scripts/flat_timing.tcl > $(VIEW_CHECK)/$(2)_$(1).log 2>&1 || true; \
 	grep -h "^flat_timing: group" $(VIEW_CHECK)/$(2)_$(1).log || { echo "view_check: FAIL: $(2) $(1) gave no result"; failed=1; };
@@ -203,7 +204,7 @@ view-check:
 		FLAT_TOP=$(TOP_LEVEL)_view FLAT_SPEFS= \
 		FLAT_LIBS="$(FLAT_LIBS_$(corner)) $(VIEW_DIR)/$(TOP_LEVEL)_$(corner).lib")) \
 	exit $$failed
-	python3 scripts/compare_port_groups.py --tolerance $(VIEW_PESSIMISM) --max-optimism 0 \
+	python3 scripts/compare_port_groups.py --tolerance $(VIEW_PESSIMISM) --max-optimism 0 --ports \
 		--flat $(VIEW_CHECK)/flat_slow.log --flat $(VIEW_CHECK)/flat_fast.log \
 		--views $(VIEW_CHECK)/view_slow.log --views $(VIEW_CHECK)/view_fast.log
 
@@ -365,4 +366,8 @@ test-top-scripts:
 	! python3 scripts/view_guard.py --guard 1.5 --view tests/cases/top/view_no_early.lib --out $(TOP_CASES)/view_no_early.lib \
 		> $(TOP_CASES)/view_guard.log
 	grep -q "view_guard: FAIL: pin q from clk has 0 early and 1 late" $(TOP_CASES)/view_guard.log
-	@echo "test-top-scripts: 13 passed, 0 failed"
+	@echo "test-top-scripts: port by port comparison of logs without port slack"
+	! python3 scripts/compare_port_groups.py --ports --flat tests/cases/top/port_groups_flat.log \
+		--views tests/cases/top/port_groups_views.log > $(TOP_CASES)/port_slack.log
+	grep -q "compare_port_groups: FAIL: no port slack in the flat logs" $(TOP_CASES)/port_slack.log
+	@echo "test-top-scripts: 14 passed, 0 failed"

@@ -114,4 +114,35 @@ foreach {group patterns} $groups {
   puts $line
 }
 
+# The worst slack at every port but the clocks', where asked, for the check of a view port by port
+if { [info exists ::env(FLAT_PORT_SLACK)] && $::env(FLAT_PORT_SLACK) eq "yes" } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if { [lsearch -exact $clock_ports $name] >= 0 } {
+      continue
+    }
+    set line [format "flat_timing: port %s %s %s" $mode $corner $name]
+    foreach check $::env(FLAT_CHECKS) {
+      set slack [get_property $port [expr { $check eq "setup" ? "slack_max" : "slack_min" }]]
+      if { ![string is double -strict $slack] } {
+        puts "flat_timing: FAIL: $mode $corner: no $check slack at $name"
+        incr failed
+        continue
+      }
+      set slack [format "%.2f" $slack]
+      append line " $check $slack"
+    }
+    puts $line
+    incr count
+  }
+  puts "flat_timing: $mode $corner: slack of $count ports"
+}
+
 exit [expr { $failed > 0 }]

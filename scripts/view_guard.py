@@ -7,7 +7,9 @@ Both make a view's clock arrive a little late, which reads optimistic for setup 
 for hold at the outputs. This script widens every check and every early clock-to-output time by
 the guard band, so that the view is pessimistic everywhere:
 
-- setup and hold constraints grow by the guard;
+- setup constraints grow by the guard, and hold constraints by the hold guard, which is larger, since
+  an input pin's own lumped load delays the data as the clock pin's delays the clock, and a late
+  datum reads optimistic for hold;
 - early clock-to-output delays (the groups with an sdf_cond) shrink by the guard;
 - late clock-to-output delays, transitions, pulse widths and clock-tree paths stay as written.
 
@@ -26,7 +28,8 @@ def say(message):
 
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
-CHECKS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
+SETUPS = {"setup_rising", "setup_falling"}
+HOLDS = {"hold_rising", "hold_falling"}
 EDGES = {"rising_edge", "falling_edge"}
 KEPT = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
@@ -51,10 +54,14 @@ def first_values(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--guard", type=float, required=True, help="ps to add to every check")
+    parser.add_argument("--guard", type=float, required=True,
+                        help="ps to add to every setup check and to take off every early clock-to-output time")
+    parser.add_argument("--hold-guard", type=float, help="ps to add to every hold check (default: --guard)")
     parser.add_argument("--view", required=True, help="the view as written")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.hold_guard is None:
+        args.hold_guard = args.guard
 
     lines = open(args.view).read().split("\n")
     out = []
@@ -63,7 +70,7 @@ def main():
     table = None          # name of the table being read inside it
     statement = None      # lines of the values() statement being read
     depth = 0
-    counts = {"checks": 0, "early": 0, "late": 0, "kept": 0}
+    counts = {"setups": 0, "holds": 0, "early": 0, "late": 0, "kept": 0}
     edges = {}            # (pin, related pin) -> {"early": [values], "late": [values]}
     pending = []          # output lines of the group, held until its kind is known
 
@@ -73,8 +80,10 @@ def main():
         if kind is None:
             say(f"FAIL: a timing group of pin {pin} has no timing_type")
             sys.exit(1)
-        if kind in CHECKS:
-            delta, name = args.guard, "checks"
+        if kind in SETUPS:
+            delta, name = args.guard, "setups"
+        elif kind in HOLDS:
+            delta, name = args.hold_guard, "holds"
         elif kind in EDGES:
             early = "sdf_cond" in group
             delta, name = (-args.guard, "early") if early else (0.0, "late")
@@ -89,7 +98,7 @@ def main():
         counts[name] += 1
         for kind_of_line, text, table_name in pending:
             guarded = kind_of_line == "values" and delta != 0.0 and (
-                (name == "checks" and table_name.endswith("_constraint")) or
+                (name in ("setups", "holds") and table_name.endswith("_constraint")) or
                 (name == "early" and table_name.startswith("cell_")))
             out.append(shift_values(text, delta) if guarded else text)
         group = None
@@ -145,7 +154,7 @@ def main():
     if group is not None or statement is not None:
         say(f"FAIL: {args.view} ends inside a timing group")
         return 1
-    if counts["checks"] == 0 or counts["early"] + counts["late"] == 0:
+    if counts["setups"] + counts["holds"] == 0 or counts["early"] + counts["late"] == 0:
         say(f"FAIL: {args.view} holds no setup, hold or clock-to-output arcs")
         return 1
     for (output, related), kinds in sorted(edges.items()):
@@ -160,11 +169,13 @@ def main():
             say(f"FAIL: pin {output} from {related}: the early clock-to-output group is not below the late one")
             return 1
 
-    header = f"/* Guard band of {args.guard:g} ps applied by scripts/view_guard.py to {args.view} */"
+    header = (f"/* Guard band of {args.guard:g} ps on setup and early clock-to-output, {args.hold_guard:g} ps on hold, "
+              f"applied by scripts/view_guard.py to {args.view} */")
     with open(args.out, "w") as handle:
         handle.write(header + "\n" + "\n".join(out))
-    say(f"{args.out}: {counts['checks']} check groups {args.guard:+g} ps, {counts['early']} early "
-        f"clock-to-output groups {-args.guard:+g} ps, {counts['late']} late and {counts['kept']} other groups kept")
+    say(f"{args.out}: {counts['setups']} setup groups {args.guard:+g} ps, {counts['holds']} hold groups "
+        f"{args.hold_guard:+g} ps, {counts['early']} early clock-to-output groups {-args.guard:+g} ps, "
+        f"{counts['late']} late and {counts['kept']} other groups kept")
     return 0
 
 
