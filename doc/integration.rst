@@ -34,7 +34,8 @@ whole flow of both levels first if needed. The views are collected in
      - ``huia_acc_slow.lib``, ``huia_acc_fast.lib``, ``huia_acc_typical.lib``
      - timing views at SS, FF and TT, each written in a session of its own
        from the flat netlists, the sign-off's parasitics of that corner and
-       constraints without driving cells, with a 1.5 ps guard band.
+       constraints without driving cells, with guard bands of 1.5 ps
+       (setup, early clock-to-output) and 2.5 ps (hold).
        ``make view-check`` compares them with flat timing: see Timing views
        below
    * - Partitions' views
@@ -86,48 +87,55 @@ views. The views carry no on-chip variation: your derates apply to them as
 to any cell. No port path of the strip leaves a memory, whose extra 10%
 derate a view could not carry; the script fails if one does.
 
-Written so, a view still read up to 1.0 ps more slack than flat timing on
-the layout of run ``make_signoff_3``, for two reasons. Its clock pins load
-your clock driver with their whole capacitance at once, where flat timing
-sees part of it behind the port wire's resistance, so the clock reaches the
-strip up to 0.9 ps later on the view (``ahb`` outputs hold: driver delay
-13.5 ps on the view, 12.6 ps flat). Its arcs are also interpolated between
-input slews 40 ps apart. Both make the view's clock late, which reads
-optimistic for setup at the inputs and for hold at the outputs. A guard band
-of 1.5 ps (``VIEW_GUARD`` in ``flow/handoff.mk``, ``scripts/view_guard.py``)
-is therefore added to every setup and hold check of the views and taken off
-every early clock-to-output time; the late clock-to-output times stay as
-written, since the late clock already makes them pessimistic. Each view's
-first line names the guard.
+Written so, a view still read more slack than flat timing on the layout of
+run ``make_signoff_3``, port by port up to 0.7 ps for setup at the inputs,
+1.2 ps for hold at the outputs and 1.8 ps for hold at the inputs, for two
+reasons. Its pins load your drivers with their whole capacitance at once,
+where flat timing sees part of it behind the port wire's resistance, so a
+signal reaches the strip later on the view: the clock up to 0.9 ps later
+(``ahb`` outputs hold: driver delay 13.5 ps on the view, 12.6 ps flat), and
+the data at an input with a long port wire later still (``ahb_hwdata[21]``).
+Its arcs are also interpolated between input slews 40 ps apart. A late clock
+reads optimistic for setup at the inputs and for hold at the outputs, and
+late data for hold at the inputs. Guard bands (``VIEW_GUARD`` and
+``VIEW_HOLD_GUARD`` in ``flow/handoff.mk``, ``scripts/view_guard.py``) are
+therefore added to the views: 1.5 ps to every setup check and off every
+early clock-to-output time, and 2.5 ps to every hold check. The late
+clock-to-output times stay as written, since the late clock already makes
+them pessimistic. Each view's first line names the guards.
 
-``make view-check`` times every port group twice, with the ports at the clock
-edge at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded
-as the constraints say: on the strip's view and flat on the extracted layout
-of all three levels. On run ``release_1_0`` the view reads less slack than
-flat timing on all 18 group checks:
+``make view-check`` times the strip twice, with the ports at the clock edge
+at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded as the
+constraints say: on the strip's view and flat on the extracted layout of all
+three levels. It compares each port group's worst slack and each port's own
+worst setup and hold slack. On run ``release_1_0`` the view reads less slack
+than flat timing on all 18 group checks and at all 925 timed ports (53 ports,
+the scan and test ports among them, have no path in the functional mode on
+either side):
 
-=========================  ============  ============
+=========================  ============  =================
 Group                      SS setup      SS hold / FF hold
-=========================  ============  ============
-core inputs                -0.9 ps       -2.5 / -2.2 ps
+=========================  ============  =================
+core inputs                -0.9 ps       -3.5 / -3.2 ps
 ``core{n}_ready``          -1.3 ps       -1.0 / -1.0 ps
-``spad_ready``             -1.1 ps       -2.2 / -2.1 ps
+``spad_ready``             -1.1 ps       -3.2 / -3.1 ps
 ``spad_*`` outputs         -1.9 ps       -1.6 / -1.4 ps
-``ahb`` inputs             -1.2 ps       -1.2 / -0.9 ps
+``ahb`` inputs             -1.2 ps       -2.2 / -1.9 ps
 ``ahb`` outputs            -1.6 ps       -0.4 / -0.5 ps
-=========================  ============  ============
+Every port                 -0.8 to       -0.35 to -3.5 /
+                           -3.7 ps       -0.5 to -3.2 ps
+=========================  ============  =================
 
-Timing the cluster with the views, you lose at most 2.5 ps on a port group
-against the layout, and gain nothing that the layout does not have. The check
-fails where a view reads more slack than flat timing or more than 10 ps
-less; ``make test-view-check`` makes the views 3 ps optimistic and shows it
-fail.
+Timing the cluster with the views, you lose at most 3.5 ps on a port group
+and 3.7 ps at a port against the layout, and gain nothing that the layout
+does not have. The check fails where a view reads more slack than flat
+timing or more than 10 ps less; ``make test-view-check`` makes the views 3 ps
+optimistic and shows it fail.
 
-What the check leaves out: it compares each group's worst path, not every
-port of the group; it drives the clock ports with ``BUFx4_ASAP7_75t_R``, and
-a weaker clock driver makes the clock pins' lumped load cost more than the
-0.9 ps measured here, so run ``make view-check`` with your own driver in
-``scripts/view_check.sdc`` if it is weaker; and it runs in the functional
+What the check leaves out: it drives the ports with ``BUFx4_ASAP7_75t_R``,
+and a weaker driver makes the pins' lumped load cost more than measured
+here, so run ``make view-check`` with your own drivers in
+``scripts/view_check.sdc`` if they are weaker; and it runs in the functional
 mode only. The views are functional-mode views: time scan shift with
 ``huia_acc_shift.sdc`` on the netlists. The views also leave out the
 constraints' exceptions that name ``-through`` or ``-to`` (the clock-crossing

@@ -2,7 +2,7 @@
 Huia-ACC release 1.0
 =====================
 
-Release 1.0 (git tag ``v1.0``) is the design of commit ``5e09f6d``; the
+Release 1.0 (git tag ``v1.0``) is the design of commit ``13d4e27``; the
 commits after it up to the tag change only documents and run records. Every
 figure on this page comes from run ``release_1_0`` (``runs/release_1_0.rst``):
 ``make -k signoff THREADS=10`` in a clean checkout of that commit, placed so
@@ -44,8 +44,9 @@ an open ``tool:`` row is a failure, so the strip fails them on ``ir`` alone.
 Timing on the extracted layout: setup +63.7 ps and hold +4.9 ps at the top on
 the partitions' views (sign-off), slices +16.7 / +12.9 ps and drain +31.3 /
 +9.9 ps, flat timing across all three levels +16.6 ps setup (SS) and +5.3 ps
-hold (FF) in both modes. The strip's timing views read 0.4 to 2.5 ps
-pessimistic against flat timing on every port group (``make view-check``).
+hold (FF) in both modes. The strip's timing views read 0.4 to 3.5 ps
+pessimistic against flat timing on every port group and 0.35 to 3.7 ps at
+every timed port, optimistic nowhere (``make view-check``).
 
 Open items
 ==========
@@ -82,10 +83,10 @@ Open items
        ``tb/bank_wait_monitor.sv`` runs in ``make bench`` only
        (``runs/verification_3.rst``).
    * - Scope of the view check
-     - each port group's worst path, functional mode, ``BUFx4`` clock driver
-     - The check does not compare every port, nor scan shift, nor a weaker
-       clock driver, whose larger resistance makes the clock pins' lumped
-       load cost more (``doc/integration.rst``, Timing views).
+     - functional mode, ports driven by ``BUFx4``
+     - The check does not time scan shift, nor weaker drivers, whose larger
+       resistance makes the pins' lumped load cost more
+       (``doc/integration.rst``, Timing views).
    * - Mutant survivors
      - listed in ``runs/verification_1.rst`` and ``runs/verification_2.rst``
      - none visible at the strip's ports in functional operation; the bars

@@ -2,12 +2,12 @@ Release 1.0: whole sign-off, hand-off and release bars
 ======================================================
 
 Run ``release_1_0``. ``make -k signoff THREADS=10`` ran in a fresh clone of
-commit ``5e09f6d``, placed beside the project's own checkout so that the
+commit ``13d4e27``, placed beside the project's own checkout so that the
 sign-off found the locked limits, with an empty ``build/``. It ran each
 partition's sign-off and wrote its views from that run's parasitics, then
 the top through placement, the clock spine, routing and the ECO stage, the
 top's sign-off, the own checks, the hand-off, the view check and the view
-check's bad-input case. It took 44 minutes (43 min 36 s). ``make handoff``
+check's bad-input case. It took 43 minutes (43 min 19 s). ``make handoff``
 then ran again on its own in the same clone, and after it ``signoff run
 signoff/LEVEL.toml --release`` at every level, one after the other, each
 into ``build/release/LEVEL``.
@@ -71,33 +71,44 @@ Check                       Verdict  Figures
 ``check-floorplan-*``       pass     0 failed at each level
 ``handoff``                 done     views at SS, FF and TT, 980 pins in order
                                      (0 faults), 11 budget rows
-``view-check``              pass     18 of 18 checks 0.4 to 2.5 ps pessimistic,
-                                     none optimistic
-``test-view-check``         pass     views made 3 ps optimistic fail 15 of 18 checks
+``view-check``              pass     18 of 18 group checks 0.4 to 3.5 ps and 925 of
+                                     925 timed ports 0.35 to 3.7 ps pessimistic, none
+                                     optimistic
+``test-view-check``         pass     views made 3 ps optimistic fail 15 of 18 group
+                                     checks and 2,464 of 2,775 port checks
 ==========================  =======  ==================================================
 
 The strip's views were written from the flat netlists of all three levels
 (``scripts/strip_view.tcl``: 33 memories, no port path from a memory) and
-carry the 1.5 ps guard band (``scripts/view_guard.py``: 1,256 check groups
-and 334 early clock-to-output groups widened at each corner). The view check
-per group, view against flat:
+carry the guard bands (``scripts/view_guard.py``: 619 setup groups +1.5 ps,
+637 hold groups +2.5 ps and 334 early clock-to-output groups -1.5 ps at each
+corner). The view check, view against flat:
 
 =========================  =========  =========  =========
 Group                      SS setup   SS hold    FF hold
 =========================  =========  =========  =========
-core inputs                -0.9 ps    -2.5 ps    -2.2 ps
+core inputs                -0.9 ps    -3.5 ps    -3.2 ps
 ``core{n}_ready``          -1.3 ps    -1.0 ps    -1.0 ps
-``spad_ready``             -1.1 ps    -2.2 ps    -2.1 ps
+``spad_ready``             -1.1 ps    -3.2 ps    -3.1 ps
 ``spad_*`` outputs         -1.9 ps    -1.6 ps    -1.4 ps
-``ahb`` inputs             -1.2 ps    -1.2 ps    -0.9 ps
+``ahb`` inputs             -1.2 ps    -2.2 ps    -1.9 ps
 ``ahb`` outputs            -1.6 ps    -0.4 ps    -0.5 ps
+Every timed port           -0.80 to   -0.35 to   -0.48 to
+                           -3.74 ps   -3.48 ps   -3.24 ps
 =========================  =========  =========  =========
 
-Before the guard and with the views written from the routed top on the
-partitions' views, the same check on this layout read up to 1.7 ps
-optimistic on 11 of 18 checks (``make_signoff_3``); written from the flat
-netlists without the guard, up to 1.0 ps on 9 (measured on the
-``make_signoff_3`` clone before this run).
+The ports' extremes: setup ``core0_addr[6]`` and ``ahb_hwdata[21]``; hold at
+SS ``ahb_hrdata[31]`` and ``core3_data[97]``, at FF ``ahb_hrdata[18]`` and
+``core3_data[97]``. 53 ports have no path in the functional mode on either
+side.
+
+Before, on the same layout: with the views written from the routed top on
+the partitions' views and no guard, up to 1.7 ps optimistic on 11 of 18
+group checks (``make_signoff_3``); from the flat netlists with no guard, up
+to 1.0 ps on 9 group checks and up to 1.8 ps at a port (hold at
+``ahb_hwdata[21]``, whose 10.2 fF pin delays the data 3.2 ps more on the
+view than flat); with 1.5 ps on every check, two ports 0.3 ps optimistic for
+hold (``release_candidate_1``, port by port after that run).
 
 The routed netlist of the top runs the sustained workload at 4.000 beats and
 4.000 results a cycle, and the latency run gives 6 and 24 cycles, in the
@@ -118,10 +129,10 @@ acc_drain   SIGNOFF PASS, 29 passed
 huia_acc    SIGNOFF FAIL, 29 passed, failed: ir
 ==========  ==============================================================
 
-The top fails the release bars on its static drop alone, on the two open
+The strip fails the release bars on its static drop alone, on the two open
 ``tool:`` rows::
 
-   FAIL  ir           0 of 2 items passed, 380 s
+   FAIL  ir           0 of 2 items passed, 358 s
    SIGNOFF FAIL huia_acc (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0 is therefore issued with both partitions signed off and the strip

@@ -33,5 +33,6 @@ their stripes, and the strip's timing views are still up to 1.7 ps optimistic
 (``make view-check``), which also keeps the hand-off from a release.
 
 This record is superseded by ``runs/release_1_0.rst``: there the views were
-written from the flat netlists with a guard band, the view check passed, and
-release 1.0 was issued with the same verdicts under the release bars.
+written from the flat netlists with guard bands, the view check passed group
+by group and port by port, and release 1.0 was issued with the same verdicts
+under the release bars.

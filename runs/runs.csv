@@ -86,6 +86,10 @@ make_signoff_3,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
 make_signoff_3,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
 make_signoff_3,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
 make_signoff_3,flat,final,16.6,0.0,5.3,,,,2026-12-26
+release_candidate_1,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
+release_candidate_1,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
+release_candidate_1,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
+release_candidate_1,flat,final,16.6,0.0,5.3,,,,2026-12-26
 release_1_0,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
 release_1_0,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
 release_1_0,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
