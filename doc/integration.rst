@@ -132,7 +132,11 @@ does not have. The check fails where a view reads more slack than flat
 timing or more than 10 ps less; ``make test-view-check`` makes the views 3 ps
 optimistic and shows it fail.
 
-What the check leaves out: it drives the ports with ``BUFx4_ASAP7_75t_R``,
+What the check leaves out: the 53 untimed ports are the 46 scan data pins,
+``scan_en`` and ``test_mode`` (held by case analysis), ``ahb_haddr[1:0]`` and
+``ahb_htrans[0]``, which the logic does not read, and the two resets, which
+the check's constraints give no input delay, since the strip synchronizes
+each reset itself. It drives the ports with ``BUFx4_ASAP7_75t_R``,
 and a weaker driver makes the pins' lumped load cost more than measured
 here, so run ``make view-check`` with your own drivers in
 ``scripts/view_check.sdc`` if they are weaker; and it runs in the functional
