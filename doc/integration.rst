@@ -28,8 +28,9 @@ whole flow of both levels first if needed. The views are collected in
        cells are empty, since the kit has only their LEF)
    * - Abstract
      - ``huia_acc.lef``
-     - outline, signal pins, routing obstructions up to M9, and the VDD and
-       VSS pins on the M9 straps where the bumps land
+     - outline, signal pins, obstructions on the routing and cut layers, and
+       the VDD and VSS pins on the M9 straps where the bumps land: see
+       Abstract below
    * - Timing
      - ``huia_acc_slow.lib``, ``huia_acc_fast.lib``, ``huia_acc_typical.lib``
      - timing views at SS, FF and TT, each written in a session of its own
@@ -47,15 +48,18 @@ whole flow of both levels first if needed. The views are collected in
        hierarchically
    * - Netlists
      - ``huia_acc.v``, ``acc_slice.v``, ``acc_drain.v``
-     - the routed netlists of the three levels
+     - the routed netlists of the three levels, as the sign-off runs wrote
+       them and flat timing reads them
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef`` for
        each level
-     - extracted parasitics of every level, for flat timing (one set of RC
-       rules serves every corner)
+     - the sign-off runs' extracted parasitics of every level, which flat
+       timing reads (one set of RC rules serves every corner)
    * - Constraints
-     - ``huia_acc_func.sdc``, ``huia_acc_shift.sdc``
-     - clocks, port delays and modes of the strip, in ps and fF
+     - ``huia_acc_func_slow.sdc``, ``huia_acc_func_fast.sdc``,
+       ``huia_acc_shift_slow.sdc``, ``huia_acc_shift_fast.sdc``
+     - standalone constraints of each mode at SS and FF, in ps and fF: see
+       Constraints below
    * - Pin order
      - ``huia_acc_pins.csv``
      - every signal pin with its edge, layer and position, checked against
@@ -74,6 +78,64 @@ whole flow of both levels first if needed. The views are collected in
 
 For flat timing you read the three netlists, link the top and read each
 level's parasitics, the partitions' with the instance path of every copy.
+
+Constraints
+===========
+
+The constraints in the hand-off need nothing but a timing tool. They are
+written from the implementation's constraints in a flat session on the
+routed netlists and the sign-off's parasitics (``scripts/handoff_sdc.tcl``),
+with every object named and every port delay a number. They hold the clocks,
+the on-chip variation, case analysis, drivers and loads, the port delays, the
+exceptions with their reasons as comments, propagated clocks and the extra
+10% derate of the memory models that flat timing applies.
+
+A port delay counts from the register clock pin nearest the mean arrival of
+its clock, and that pin is chosen at each corner, so every mode has one file
+at SS and one at FF. Use the file of the corner that you time. No file is
+written for TT.
+
+``make handoff-sdc-check`` reads the hand-off folder alone (its netlists,
+parasitics and constraints, with the kit's cell and memory Liberty) in a new
+session of the layout tool. It fails on any warning while the hand-off's
+files are read, and wherever the worst slack of the design or of a port
+group differs by more than 0.1 ps from flat timing, in both modes at SS and
+FF. On the layout of release 1.0 (``make handoff-views
+HANDOFF=build/handoff_trial``) all 42 slacks agree exactly.
+
+Note that a plain OpenSTA (3.1.0) reads the same files without a warning but
+times the output groups differently. In its run of the same check at SS in
+the functional mode (``HANDOFF_CHECK_EXE=sta``), ``core{n}_ready`` and the
+``spad_*`` outputs have 54.6 ps more setup slack and 49 to 54 ps more hold
+slack than flat timing, the ``ahb`` outputs 9.3 ps more, and the input groups
+differ by 0.1 to 1.5 ps. The two tools treat the reference pin of an output
+delay differently. On the setup path to ``core0_ready``, OpenSTA takes the
+reference pin's late arrival (672.0 ps after the edge) with no reconvergence
+credit, while flat timing takes its early arrival (585.2 ps) and
+credits the 55.0 ps of clock path that the pin shares with the launching
+register, so OpenSTA reads 31.6 ps more slack there. If you time the strip
+in a tool of your own, compare one output group with flat timing's report
+(``timing/func_slow_groups.rpt``) before you rely on it.
+
+Abstract
+========
+
+``huia_acc.lef`` is written from the routed DEF (``scripts/strip_lef.py``).
+VDD and VSS are pins on their M9 straps only (84 straps each, 2 um wide on
+an 8 um pitch), where the bumps land. M8 carries the horizontal straps that
+join them, and is no pin, because you connect only from above M9. The
+obstructions cover the whole outline on M1 to M7 and V1 to V7, and on M8 and
+V8 only the straps and the via arrays between M8 and M9, so you may route on
+M8 between the straps. The file holds no implant, well or other layers and no
+date or path, so that a rebuilt copy equals the committed one.
+
+``make abstract-check`` compares the abstract with the routed DEF: every
+signal pin on the same layer and rectangle, and so on the same edge, no pin
+extra, the supply pins on M9 only, SIZE and ORIGIN equal to the die area, and
+obstructions on routing and cut layers alone. Release 1.0's abstract, which
+the layout tool wrote, fails it on 44 counts: its supply pins reach from M1
+to M9 through about 28,000 vias each, and it obstructs the six threshold
+implant layers.
 
 Timing views
 ============
@@ -150,37 +212,44 @@ Port budgets
 ============
 
 ``budgets.csv`` holds every port group of the strip and of each partition with
-its budget in each mode, as the sign-off configurations give them, and the
-clock arrival that each budget counts from. A budget is the external delay
+its budget in each mode, as the sign-off configurations give them, its clock
+and the arrival of that clock that the budget counts from. A budget is the external delay
 that the group may take: an input arrives at most the maximum after the
 reference and at least the minimum, and an output leaves the maximum for the
-receiver. The strip's references are the register clock pins nearest its
-mean register arrival, from flat timing; a partition's is its own mean
-register arrival after its clock pin, from its timing view. Run
-``release_1_0``:
+receiver. The strip's references are the register clock pins nearest the mean
+register arrival of each clock, from flat timing. A group takes the clock of
+its ports' delays in the hand-off's constraints, and a group with ports on
+both clocks has a row for each. A partition's reference is its own mean
+register arrival after its clock pin, from its timing view. The table fails
+to build where a group's clock has no reference. Flat timing of release 1.0
+(``make handoff-views HANDOFF=build/handoff_trial``):
 
-===========  ==========================  =====  ==============  ==============  ========================
-Level        Ports                       Mode   Inputs (ps)     Outputs (ps)    Reference (SS / FF)
-===========  ==========================  =====  ==============  ==============  ========================
-huia_acc     ``core*``                   func   0 to 420        0 to 420        628.6 / 359.8 ps
-huia_acc     ``spad_*``                  func   0 to 375        0 to 375        628.6 / 359.8 ps
-huia_acc     ``ahb_*``                   func   0 to 940        0 to 940        628.6 / 359.8 ps
-huia_acc     the rest                    func   0 to 50%        0 to 50%        628.6 / 359.8 ps
-huia_acc     all                         shift  0 to 4000       0 to 4000       628.6 / 359.8 ps
-acc_slice    links, drain, tokens,       func   0 to 562        0 to 562        176.3 / 102.7 ps after
-             slots, ``cfg_*``, reset,                                           the clock pin
+===========  ==========================  =====  ==========  ============  ============  =====================
+Level        Ports                       Mode   Clock       Inputs (ps)   Outputs (ps)  Reference (SS / FF)
+===========  ==========================  =====  ==========  ============  ============  =====================
+huia_acc     ``core*``                   func   clk_core    0 to 420      0 to 420      628.6 / 359.8 ps
+huia_acc     ``spad_*``                  func   clk_core    0 to 375      0 to 375      628.6 / 359.8 ps
+huia_acc     ``ahb_*``                   func   clk_fabric  0 to 940      0 to 940      118.9 / 61.1 ps
+huia_acc     the rest (scan 0 to 21)     func   clk_core    0 to 50%      0 to 50%      628.6 / 359.8 ps
+huia_acc     the rest (scan 22)          func   clk_fabric  0 to 50%      0 to 50%      118.9 / 61.1 ps
+huia_acc     all                         shift  clk_core    0 to 4000     0 to 4000     628.6 / 359.8 ps
+huia_acc     all                         shift  clk_fabric  0 to 4000     0 to 4000     118.9 / 61.1 ps
+acc_slice    links, drain, tokens,       func   clk_core    0 to 562      0 to 562      176.3 / 102.7 ps
+             slots, ``cfg_*``, reset,                                                   after the clock pin
              scan
-acc_slice    the rest                    func   0 to 515        0 to 515        176.3 / 102.7 ps
-acc_slice    all                         shift  0 to 4000       0 to 4000       176.3 / 102.7 ps
-acc_drain    grants, requests,           func   0 to 562        0 to 562        174.4 / 102.1 ps after
-             responses, links, table,                                           the clock pin
+acc_slice    the rest                    func   clk_core    0 to 515      0 to 515      176.3 / 102.7 ps
+acc_slice    all                         shift  clk_core    0 to 4000     0 to 4000     176.3 / 102.7 ps
+acc_drain    grants, requests,           func   clk_core    0 to 562      0 to 562      174.4 / 102.1 ps
+             responses, links, table,                                                   after the clock pin
              ``cfg_*``, reset, scan
-acc_drain    the rest                    func   0 to 469        0 to 469        174.4 / 102.1 ps
-acc_drain    all                         shift  0 to 4000       0 to 4000       174.4 / 102.1 ps
-===========  ==========================  =====  ==============  ==============  ========================
+acc_drain    the rest                    func   clk_core    0 to 469      0 to 469      174.4 / 102.1 ps
+acc_drain    all                         shift  clk_core    0 to 4000     0 to 4000     174.4 / 102.1 ps
+===========  ==========================  =====  ==========  ============  ============  =====================
 
-The strip's SS reference is ``u_reg_bridge_core.bridge_rdata[6]$_DFFE_PP_/CLK``
-and its FF reference a drain arbiter register; the file names both.
+The core clock's SS reference is ``u_reg_bridge_core.bridge_rdata[6]$_DFFE_PP_/CLK``
+and its FF reference a drain arbiter register. The fabric clock's is
+``u_ahb_slave.phase_addr[5]$_DFFE_PP_/CLK`` at both corners. The file names
+every one.
 
 Outline and pins
 ================
@@ -243,13 +312,18 @@ The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
 clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
 FF (mean register arrival, ``make clock-report``, runs ``make_signoff_3`` and ``release_1_0``),
-the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The strip's port
-delays are measured from that mean arrival, not from the edge at the port.
+the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The fabric
+clock reaches only the top's 104 registers, about 120 ps after ``clk_fabric`` at SS
+(108.4 to 135.2 ps) and about 62 ps after it at FF (54.8 to 75.1 ps), by the same
+report of run ``release_1_0``. The strip's port delays are measured from each
+clock's mean arrival, not from the edge at the port.
 You must therefore either time the strip from its timing views, which carry
 the insertion in their clock-to-output and setup arcs, or balance your clock
 tree to the strip's registers by clocking the strip's port that much earlier
 than the cores and the scratchpad. If you balance at the port instead, a
 scratchpad output launched at about 629 ps misses its 375 ps budget by far.
+The same holds for the AHB-Lite port and scan chain 22 with the fabric
+clock's 120 ps.
 
 In scan shift both clock ports run at 10 ns (100 MHz) from the tester.
 Neither clock is divided or gated at the ports, and the strip synchronizes

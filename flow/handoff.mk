@@ -2,61 +2,171 @@
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS := acc_slice acc_drain
-# The variant whose DEF the level's final.def is: the ECO round's where it ran, else the flow's
-handoff_variant = $$(if cmp -s $(call level_variant,$(1),eco)/6_final.def $(LAYOUT_BUILD)/$(1)/final.def; \
-	then echo $(call level_variant,$(1),eco); else echo $(call level_results,$(1)); fi)
-
 .PHONY: handoff top-abstract
 
-# Views of the routed top, one corner a session. The abstract and the clock insertion come from the
-# routed database; the timing view from the flat netlists of all three levels and the sign-off's
-# parasitics of that corner, as flat timing reads them, so that its arcs do not pass through the
-# partitions' views. The guard band then widens every check and early clock-to-output time: port by
-# port, the view otherwise read up to 0.7 ps optimistic for setup, 1.2 ps for the early
+# Timing views of the routed top, one corner a session, from the flat netlists of all three levels and
+# the sign-off's parasitics of that corner, as flat timing reads them, so that their arcs do not pass
+# through the partitions' views. The guard band then widens every check and early clock-to-output time:
+# port by port, the view otherwise read up to 0.7 ps optimistic for setup, 1.2 ps for the early
 # clock-to-output times and 1.8 ps for hold against flat timing (doc/integration.rst, Timing views).
+# The release's abstract comes from its routed DEF (scripts/strip_lef.py, below).
 VIEW_GUARD ?= 1.5
 VIEW_HOLD_GUARD ?= 2.5
 VIEW_CORNERS := slow fast typical
-strip_view_run = env $(call flat_env,$(1),func) VIEW_OUT=$(abspath $(TOP_DIR))/abstract/$(TOP_LEVEL)_$(1)_model.lib \
+HANDOFF_ABSTRACT ?= $(TOP_DIR)/$(RELEASE_DIR)abstract
+strip_view_run = env $(call flat_env,$(1),func) VIEW_OUT=$(abspath $(HANDOFF_ABSTRACT))/$(TOP_LEVEL)_$(1)_model.lib \
 	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/strip_view.tcl \
-	> $(TOP_DIR)/abstract/strip_view_$(1).log 2>&1 || { grep -h "FAIL" $(TOP_DIR)/abstract/strip_view_$(1).log; exit 1; }; \
-	grep -h "^strip_view: $(1): " $(TOP_DIR)/abstract/strip_view_$(1).log; \
-	python3 scripts/view_guard.py --guard $(VIEW_GUARD) --hold-guard $(VIEW_HOLD_GUARD) --view $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1)_model.lib \
-		--out $(TOP_DIR)/abstract/$(TOP_LEVEL)_$(1).lib || exit 1;
+	> $(HANDOFF_ABSTRACT)/strip_view_$(1).log 2>&1 || { grep -h "FAIL" $(HANDOFF_ABSTRACT)/strip_view_$(1).log; exit 1; }; \
+	grep -h "^strip_view: $(1): " $(HANDOFF_ABSTRACT)/strip_view_$(1).log; \
+	python3 scripts/view_guard.py --guard $(VIEW_GUARD) --hold-guard $(VIEW_HOLD_GUARD) \
+		--view $(HANDOFF_ABSTRACT)/$(TOP_LEVEL)_$(1)_model.lib --out $(HANDOFF_ABSTRACT)/$(TOP_LEVEL)_$(1).lib || exit 1;
 
-top_abstract_run = $(call layout_make,huia_acc,RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \
-	ABSTRACT_CORNER=$(1) ABSTRACT_TIMING=no \
-	ABSTRACT_SPEF=$(abspath $(FLAT_SIGNOFF))/huia_acc/parasitics/$(FLAT_CORNER_$(1)).spef \
-	ABSTRACT_DB=$(call handoff_variant,huia_acc)/6_final.odb RUN_LOG_NAME_STEM=7_abstract_$(1) run)
-
-top-abstract: $(LAYOUT_BUILD)/huia_acc/final.def
-	$(call top_abstract_run,slow)
-	$(call top_abstract_run,fast)
-	$(call top_abstract_run,typical)
-	rm -f $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/abstract/$(TOP_LEVEL)_$(corner).lib)
+top-abstract:
+	mkdir -p $(HANDOFF_ABSTRACT)
+	rm -f $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_ABSTRACT)/$(TOP_LEVEL)_$(corner).lib)
 	@$(foreach corner,$(VIEW_CORNERS),$(call strip_view_run,$(corner)))
 
-# Collect the views, the constraints, the pin order, the budget table and the timing reports
+# Inputs of the hand-off: the routed top, the strip's timing views, the partitions' views and the
+# sign-off runs whose netlists and parasitics flat timing reads
+HANDOFF_LAYOUT ?= $(patsubst %/,%,$(TOP_DIR)/$(RELEASE_DIR))
+HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/final.def
+HANDOFF_GDS ?= $(HANDOFF_LAYOUT)/final.gds
+HANDOFF_VIEWS_acc_slice ?= $(LAYOUT_BUILD)/acc_slice/$(RELEASE_DIR)abstract
+HANDOFF_VIEWS_acc_drain ?= $(LAYOUT_BUILD)/acc_drain/$(RELEASE_DIR)abstract
+HANDOFF_TIMING = $(HANDOFF)/timing
+
+.PHONY: handoff-views handoff-sdc handoff-sdc-check abstract-check test-handoff-checks
+
 handoff: top-abstract
-	mkdir -p $(HANDOFF)/timing
-	cp $(LAYOUT_BUILD)/huia_acc/final.gds $(HANDOFF)/huia_acc.gds
-	cp $(LAYOUT_BUILD)/huia_acc/abstract/huia_acc.lef $(HANDOFF)/huia_acc.lef
-	cp $(call handoff_variant,huia_acc)/6_final.v $(HANDOFF)/huia_acc.v
+	$(MAKE) --no-print-directory handoff-views
+
+# Collect the views, the pin order, the flat timing reports, the standalone constraints and the budget
+# table, checking each against the layout or flat timing. The netlists and parasitics are the ones
+# that flat timing reads.
+handoff-views:
+	mkdir -p $(HANDOFF_TIMING)
+	cp $(HANDOFF_GDS) $(HANDOFF)/huia_acc.gds
+	python3 scripts/strip_lef.py --def $(HANDOFF_DEF) --tech-lef $(LAYOUT_TECH_LEF) --out $(HANDOFF)/huia_acc.lef
+	$(MAKE) --no-print-directory abstract-check
 	for level in huia_acc $(HANDOFF_LEVELS); do \
-		for corner in slow fast typical; do \
-			cp $(LAYOUT_BUILD)/$$level/abstract/$${level}_$$corner.lib $(LAYOUT_BUILD)/$$level/abstract/$${level}_$$corner.spef $(HANDOFF)/; \
+		cp $(FLAT_SIGNOFF)/$$level/layout/final.v $(HANDOFF)/$$level.v; \
+		for corner in slow:SS fast:FF typical:TT; do \
+			cp $(FLAT_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$${level}_$${corner%:*}.spef; \
 		done; \
 	done
-	for level in $(HANDOFF_LEVELS); do \
-		cp $(call handoff_variant,$$level)/6_final.v $(HANDOFF)/$$level.v; \
-		cp $(LAYOUT_BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/; \
+	for corner in slow fast typical; do \
+		cp $(HANDOFF_ABSTRACT)/huia_acc_$$corner.lib $(HANDOFF)/; \
+		$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_VIEWS_$(level))/$(level)_$$corner.lib $(HANDOFF)/;) \
 	done
-	cp constraints/huia_acc_func.sdc constraints/huia_acc_shift.sdc $(HANDOFF)/
-	python3 scripts/pin_order.py $(LAYOUT_BUILD)/huia_acc/final.def $(HANDOFF)/huia_acc_pins.csv
-	$(MAKE) --no-print-directory flat-timing FLAT_REPORTS=$(HANDOFF)/timing
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_VIEWS_$(level))/$(level).lef $(HANDOFF)/;)
+	python3 scripts/pin_order.py $(HANDOFF_DEF) $(HANDOFF)/huia_acc_pins.csv
+	$(MAKE) --no-print-directory flat-timing FLAT_REPORTS=$(HANDOFF_TIMING)
+	$(MAKE) --no-print-directory handoff-sdc handoff-sdc-check
 	python3 scripts/budget_table.py $(foreach level,huia_acc $(HANDOFF_LEVELS),--level $(level)=signoff/$(level).toml) \
-		$(foreach mode,func shift,$(foreach corner,slow fast,--reference $(HANDOFF)/timing/flat_timing_$(mode)_$(corner).log)) \
+		$(foreach mode,func shift,--sdc huia_acc:$(mode)=$(HANDOFF)/huia_acc_$(mode)_slow.sdc \
+			$(foreach level,$(HANDOFF_LEVELS),--sdc $(level):$(mode)=constraints/$(level)_$(mode).sdc)) \
+		$(foreach mode,func shift,$(foreach corner,slow fast,--reference $(HANDOFF_TIMING)/flat_timing_$(mode)_$(corner).log)) \
 		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,\
-			--insertion $(LAYOUT_BUILD)/$(level)/abstract/$(level)_$(corner)_insertion.txt)) \
+			--insertion $(HANDOFF_VIEWS_$(level))/$(level)_$(corner)_insertion.txt)) \
 		--out $(HANDOFF)/budgets.csv
 	@echo "handoff: views in $(HANDOFF)"
+
+# Abstract of the strip against the routed layout
+ABSTRACT_LEF ?= $(HANDOFF)/huia_acc.lef
+ABSTRACT_DEF ?= $(HANDOFF_DEF)
+abstract-check:
+	python3 scripts/abstract_check.py --def $(ABSTRACT_DEF) --lef $(ABSTRACT_LEF) --tech-lef $(LAYOUT_TECH_LEF)
+
+# Standalone constraints, one file a mode and corner, since the reference pins follow each corner's
+# arrivals. Each is written in a flat session with the implementation's constraints.
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CORNERS ?= slow fast
+handoff_sdc_log = $(HANDOFF_TIMING)/handoff_sdc_$(1)_$(2).log
+handoff_sdc_run = env $(call flat_env,$(2),$(1)) HANDOFF_SDC=$(HANDOFF)/huia_acc_$(1)_$(2).sdc \
+	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl > $(call handoff_sdc_log,$(1),$(2)) 2>&1 \
+	|| failed=1; \
+	grep -h "^handoff_sdc: $(1) $(2): \|FAIL" $(call handoff_sdc_log,$(1),$(2)) \
+	|| { echo "handoff_sdc: FAIL: $(1) $(2) gave no result"; failed=1; };
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_TIMING)
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_run,$(mode),$(corner)))) \
+	exit $$failed
+
+# A fresh session on the hand-off folder alone and the kit's Liberty, which must read it without a
+# warning and give every port group flat timing's worst slack. It runs in the layout tool, whose
+# timing flat timing is. HANDOFF_CHECK_NOTICE names the tool's notice that it times without LEF,
+# its only message on a clean hand-off. A plain STA (HANDOFF_CHECK_EXE=sta) reads the same files
+# without a warning but gives the output groups more slack.
+HANDOFF_CHECK_EXE ?= $(OPENROAD_EXE)
+HANDOFF_CHECK_NOTICE ?= $(LAYOUT_TIMING_NOTICE)
+HANDOFF_CHECK ?= $(HANDOFF)
+HANDOFF_CHECK_LOGS ?= $(HANDOFF_TIMING)
+HANDOFF_CHECK_MODES ?= func shift
+HANDOFF_CHECK_CORNERS ?= slow fast
+HANDOFF_TOLERANCE ?= 0.1
+handoff_check_log = $(HANDOFF_CHECK_LOGS)/handoff_check_$(1)_$(2).log
+handoff_check_run = env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_HANDOFF=$(HANDOFF_CHECK) CHECK_TOP=$(TOP_LEVEL) \
+	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_CHECKS="$(FLAT_CHECKS_$(2))" CHECK_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_MACRO_LIBS)" \
+	CHECK_PARTITIONS="$(FLAT_PARTITIONS)" CHECK_FLAT_LOG=$(HANDOFF_TIMING)/flat_timing_$(1)_$(2).log \
+	CHECK_GROUPS_FROM=scripts/flat_timing.tcl \
+	$(HANDOFF_CHECK_EXE) -no_init -threads $(LAYOUT_THREADS) -exit scripts/handoff_check.tcl \
+	> $(call handoff_check_log,$(1),$(2)) 2>&1 || failed=1; \
+	grep -h "^handoff_check: FAIL\|^handoff_check: pass" $(call handoff_check_log,$(1),$(2)) \
+	|| { echo "handoff_check: FAIL: $(1) $(2) gave no result"; failed=1; }; \
+	if sed -n '/^handoff_check: $(1) $(2): reading the hand-off/,$$p' $(call handoff_check_log,$(1),$(2)) \
+		| grep -v "$(or $(HANDOFF_CHECK_NOTICE),^$$)" | grep -i "warning\|error"; then echo "handoff_check: FAIL: $(1) $(2): warnings while reading the hand-off"; failed=1; fi;
+
+handoff-sdc-check:
+	mkdir -p $(HANDOFF_CHECK_LOGS)
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_check_run,$(mode),$(corner)))) \
+	exit $$failed
+
+# Bad inputs that the hand-off checks must refuse. The constraints' cases edit the hand-off's own
+# files, in a folder that links its netlists and parasitics.
+HANDOFF_CASES ?= $(HANDOFF)/cases
+HANDOFF_CASE_DIR = tests/cases/handoff
+handoff_case_folder = mkdir -p $(HANDOFF_CASES)/$(1); \
+	for file in $(addsuffix .v,$(TOP_LEVEL) $(HANDOFF_LEVELS)) $(foreach level,$(TOP_LEVEL) $(HANDOFF_LEVELS),$(level)_slow.spef); do \
+		ln -sf $(abspath $(HANDOFF))/$$file $(HANDOFF_CASES)/$(1)/$$file; done; \
+	sed -f $(HANDOFF_CASE_DIR)/$(1).sed $(HANDOFF)/huia_acc_func_slow.sdc > $(HANDOFF_CASES)/$(1)/huia_acc_func_slow.sdc; \
+	! cmp -s $(HANDOFF)/huia_acc_func_slow.sdc $(HANDOFF_CASES)/$(1)/huia_acc_func_slow.sdc
+
+test-handoff-checks:
+	mkdir -p $(HANDOFF_CASES)
+	@echo "test-handoff-checks: budget table from flat logs without the fabric clock's reference at FF"
+	! python3 scripts/budget_table.py --level huia_acc=signoff/huia_acc.toml --sdc huia_acc:func=$(HANDOFF_CASE_DIR)/budget_ports.sdc \
+		--sdc huia_acc:shift=$(HANDOFF_CASE_DIR)/budget_ports.sdc --reference $(HANDOFF_CASE_DIR)/flat_no_fabric.log \
+		--out $(HANDOFF_CASES)/budgets.csv > $(HANDOFF_CASES)/budget.log
+	grep -q "budget_table: FAIL: huia_acc ahb_\* func: no reference of clk_fabric at fast" $(HANDOFF_CASES)/budget.log
+	@echo "test-handoff-checks: standalone constraints with one port delay changed"
+	$(call handoff_case_folder,sdc_delay_changed)
+	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_delay_changed \
+		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_delay_changed HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+		> $(HANDOFF_CASES)/sdc_delay_changed.log 2>&1
+	grep -q "handoff_check: FAIL: func slow core_inputs setup" $(HANDOFF_CASES)/sdc_delay_changed.log
+	@echo "test-handoff-checks: standalone constraints naming a pin that does not exist"
+	$(call handoff_case_folder,sdc_missing_pin)
+	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_missing_pin \
+		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_missing_pin HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+		> $(HANDOFF_CASES)/sdc_missing_pin.log 2>&1
+	grep -q "handoff_check: FAIL: func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_pin.log
+	@echo "test-handoff-checks: abstract that matches its layout"
+	python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_small.lef \
+		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_good.log
+	grep -q "abstract_check: pass" $(HANDOFF_CASES)/abstract_good.log
+	@echo "test-handoff-checks: abstract with one pin moved"
+	! python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_pin_moved.lef \
+		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_pin_moved.log
+	grep -q "abstract_check: FAIL: pin core0_valid: " $(HANDOFF_CASES)/abstract_pin_moved.log
+	@echo "test-handoff-checks: abstract with a supply pin on M1"
+	! python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_supply_m1.lef \
+		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_supply_m1.log
+	grep -q "abstract_check: FAIL: supply pin VSS has a shape on M1" $(HANDOFF_CASES)/abstract_supply_m1.log
+	@echo "test-handoff-checks: abstract with an obstruction on an implant layer"
+	! python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_implant.lef \
+		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_implant.log
+	grep -q "abstract_check: FAIL: obstruction on LVTN, which is no routing or cut layer" $(HANDOFF_CASES)/abstract_implant.log
+	@echo "test-handoff-checks: 7 passed, 0 failed"

@@ -77,6 +77,25 @@ if { [lsearch -exact $::core_outside -reference_pin] >= 0 } {
 } else {
   puts "flat_timing: $mode $corner: reference clk_core at its port"
 }
+
+# Report the reference of every other clock that the constraints give one, in the same form
+foreach variable [lsort [info globals *_outside]] {
+  set words [set ::$variable]
+  set at [lsearch -exact $words -clock]
+  if { $at < 0 || [lindex $words [expr { $at + 1 }]] eq "clk_core" } {
+    continue
+  }
+  set clock [lindex $words [expr { $at + 1 }]]
+  set at [lsearch -exact $words -reference_pin]
+  if { $at >= 0 } {
+    set reference [lindex $words [expr { $at + 1 }]]
+    puts [format "flat_timing: %s %s: reference %s %.1f ps at %s, mean of all registers %.1f ps" $mode $corner $clock \
+      [expr { ([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 }] \
+      [get_full_name $reference] [mean_clock_arrival $clock]]
+  } else {
+    puts "flat_timing: $mode $corner: reference $clock at its port"
+  }
+}
 set groups {
   core_inputs {core?_valid core?_done core?_dest* core?_addr* core?_data*}
   core_ready {core?_ready}

@@ -1,0 +1,7 @@
+create_clock -name clk_core -period 937 [get_ports {clk_core}]
+create_clock -name clk_fabric -period 1876 [get_ports {clk_fabric}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_core_register/CLK}] -max 420 [get_ports {core0_valid}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_core_register/CLK}] -max 375 [get_ports {spad_valid}]
+set_input_delay -clock clk_fabric -reference_pin [get_pins {u_fabric_register/CLK}] -max 940 [get_ports {ahb_hsel}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_core_register/CLK}] -max 469 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_fabric -reference_pin [get_pins {u_fabric_register/CLK}] -max 938 [get_ports {scan_in[22]}]
