@@ -22,9 +22,17 @@ $(STAMP_DIR)/$(1).sha256: FORCE | $(2)
 endef
 
 include tools/tools.mk
+
+# Release whose layouts the own checks and the hand-off read: 1_1, or 1_0
+RELEASE ?= 1_1
+RELEASE_DIR := $(if $(filter 1_0,$(RELEASE)),,release_$(RELEASE)/)
+FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
+
 -include flow/flow.mk
 -include proofs/model.mk
 -include flow/handoff.mk
+-include flow/spares.mk
+-include flow/release.mk
 include scripts/verif.mk
 
 LEVELS := acc_slice acc_drain huia_acc
@@ -142,14 +150,17 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
 
-# Whole sign-off from a clean checkout: every level to GDS, one sign-off run at a time, partitions
-# first, then the project's own checks and the hand-off views. Use make -k to see every failure.
+# Whole sign-off from a clean checkout: release 1.0 at every level to GDS, one sign-off run at a time,
+# partitions first, then release 1.1 from 1.0's databases with its hand-off views, then the project's
+# own checks on release 1.1. Use make -k to see every failure.
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
-	vt-share-final $(addprefix check-floorplan-,$(LEVELS))
+	vt-share-final $(addprefix check-floorplan-,$(LEVELS)) $(addprefix spare-check-,$(LEVELS)) test-spare-check \
+	test-handoff-checks test-top-scripts
 
 signoff:
 	$(MAKE) --no-print-directory signoff-huia_acc
-	$(MAKE) --no-print-directory $(OWN_CHECKS) handoff view-check test-view-check
+	$(MAKE) --no-print-directory signoff-1_1
+	$(MAKE) --no-print-directory $(OWN_CHECKS) view-check test-view-check
 
 # A partition's views come after its sign-off run, whose parasitics they read
 signoff-acc_slice: eco-acc_slice
@@ -169,4 +180,4 @@ signoff-huia_acc: signoff-acc_slice signoff-acc_drain
 
 # SLVT share of the final netlists
 vt-share-final:
-	$(PYTHON) scripts/check_vt_share.py --limit 35 $(foreach level,$(LEVELS),build/signoff/$(level)/layout/final.v)
+	$(PYTHON) scripts/check_vt_share.py --limit 35 $(foreach level,$(LEVELS),$(FLAT_SIGNOFF)/$(level)/layout/final.v)

@@ -44,6 +44,7 @@ handoff: top-abstract
 # table, checking each against the layout or flat timing. The netlists and parasitics are the ones
 # that flat timing reads.
 handoff-views:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TIMING)
 	cp $(HANDOFF_GDS) $(HANDOFF)/huia_acc.gds
 	python3 scripts/strip_lef.py --def $(HANDOFF_DEF) --tech-lef $(LAYOUT_TECH_LEF) --out $(HANDOFF)/huia_acc.lef

@@ -153,7 +153,7 @@ flat_run = env $(call flat_env,$(2),$(3)) $(OPENROAD_EXE) -exit -no_init -thread
 
 # The same sessions on the top alone, with the partitions as their timing views
 view_env = $(call flat_env,$(1),$(2)) FLAT_LIBS="$(FLAT_LIBS_$(1)) $(FLAT_MACRO_LIBS) \
-	$(foreach level,acc_slice acc_drain,$(LAYOUT_BUILD)/$(level)/abstract/$(level)_$(1).lib)" \
+	$(foreach level,acc_slice acc_drain,$(LAYOUT_BUILD)/$(level)/$(RELEASE_DIR)abstract/$(level)_$(1).lib)" \
 	FLAT_NETLISTS="$(call FLAT_NETLIST,$(TOP_LEVEL))" FLAT_SPEFS="- $(call FLAT_SPEF,$(TOP_LEVEL),$(1))" \
 	FLAT_REPORTS=$(FLAT_REPORTS)/views
 view_run = mkdir -p $(FLAT_REPORTS)/views; env $(call view_env,$(2),$(3)) $(OPENROAD_EXE) -exit -no_init \
@@ -185,7 +185,7 @@ port-groups: flat-timing
 # the strip's port, and each port's own worst slack. A view may be pessimistic by VIEW_PESSIMISM ps at
 # most and optimistic nowhere.
 VIEW_CHECK ?= build/view_check
-VIEW_DIR ?= $(TOP_DIR)/abstract
+VIEW_DIR ?= $(TOP_DIR)/$(RELEASE_DIR)abstract
 VIEW_PESSIMISM ?= 10
 VIEW_SDC ?= scripts/view_check.sdc
 view_check_env = $(call flat_env,$(1),func) FLAT_SDC=$(VIEW_SDC) FLAT_REPORTS=$(VIEW_CHECK)/$(2) FLAT_PORT_SLACK=yes

@@ -15,6 +15,22 @@ acc_drain,setup_slack_ns,0.031254
 acc_drain,synth_cells,18730
 acc_drain,timed_endpoints,22204
 acc_drain,wire_length_um,172281
+acc_drain_1_1,bench_border_latency_cycles,6
+acc_drain_1_1,bench_psum_beats_per_cycle,4
+acc_drain_1_1,bench_release_latency_cycles,24
+acc_drain_1_1,bench_results_per_cycle,4
+acc_drain_1_1,cell_area_um2,4107.96
+acc_drain_1_1,core_area_um2,8681.63
+acc_drain_1_1,die_area_um2,9088.82
+acc_drain_1_1,excepted_endpoints,0
+acc_drain_1_1,exceptions,4
+acc_drain_1_1,hold_slack_ns,0.009932
+acc_drain_1_1,period_ns,0.937
+acc_drain_1_1,power_mw,14.6659
+acc_drain_1_1,setup_slack_ns,0.031254
+acc_drain_1_1,synth_cells,18730
+acc_drain_1_1,timed_endpoints,22204
+acc_drain_1_1,wire_length_um,172434
 acc_slice,bench_border_latency_cycles,6
 acc_slice,bench_psum_beats_per_cycle,4
 acc_slice,bench_release_latency_cycles,24
@@ -31,6 +47,22 @@ acc_slice,setup_slack_ns,0.01489
 acc_slice,synth_cells,15086
 acc_slice,timed_endpoints,24704
 acc_slice,wire_length_um,190336
+acc_slice_1_1,bench_border_latency_cycles,6
+acc_slice_1_1,bench_psum_beats_per_cycle,4
+acc_slice_1_1,bench_release_latency_cycles,24
+acc_slice_1_1,bench_results_per_cycle,4
+acc_slice_1_1,cell_area_um2,3691.25
+acc_slice_1_1,core_area_um2,11562.2
+acc_slice_1_1,die_area_um2,12036.5
+acc_slice_1_1,excepted_endpoints,0
+acc_slice_1_1,exceptions,4
+acc_slice_1_1,hold_slack_ns,0.012858
+acc_slice_1_1,period_ns,0.937
+acc_slice_1_1,power_mw,77.4936
+acc_slice_1_1,setup_slack_ns,0.0167
+acc_slice_1_1,synth_cells,15086
+acc_slice_1_1,timed_endpoints,24704
+acc_slice_1_1,wire_length_um,189338
 huia_acc,bench_border_latency_cycles,6
 huia_acc,bench_psum_beats_per_cycle,4
 huia_acc,bench_release_latency_cycles,24

@@ -22,9 +22,9 @@ coverage-proofs:
 		grep -h "DONE" $(PROOF_BUILD)/$$task.log; \
 	done
 
-# Write netlists of the stitched layouts, final where routed, else placed
+# Write netlists of the stitched layouts of the release, final where routed, else placed
 SCAN_BUILD := $(VERIF_BUILD)/scan
-scan_def = $(firstword $(wildcard build/layout/$(1)/final.def) build/layout/$(1)/placed.def)
+scan_def = $(if $(RELEASE_DIR),build/layout/$(1)/$(RELEASE_DIR)final.def,$(firstword $(wildcard build/layout/$(1)/final.def) build/layout/$(1)/placed.def))
 SCAN_LEFS_acc_slice = $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS_acc_slice)
 SCAN_LEFS_acc_drain = $(LAYOUT_TECH_LEF) $(LAYOUT_LEFS_acc_drain)
 SCAN_LEFS_huia_acc = $(LAYOUT_TECH_LEF) $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram_256x64.lef \
