@@ -235,6 +235,7 @@ SLEW_MODES ?= func shift
 SLEW_CORNERS ?= SS FF TT
 SLEW_PARTITIONS ?= $(FLAT_PARTITIONS)
 SLEW_REPORTS ?= build/clock_slew
+SLEW_SPARE_PATTERN ?= spare_c*_flop_*
 SLEW_SDC = $(or $(SLEW_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
 SLEW_SPEF = $(FLAT_SIGNOFF)/$(1)/parasitics/$(2).spef
 SLEW_NETLISTS_acc_slice = $(call FLAT_NETLIST,acc_slice)
@@ -247,7 +248,7 @@ SLEW_SPEFS_$(TOP_LEVEL) = - $(call SLEW_SPEF,$(TOP_LEVEL),$(1)) $(foreach part,$
 
 # One session: level, mode, corner
 slew_log = $(SLEW_REPORTS)/clock_slew_$(1)_$(2)_$(3).log
-slew_run = env SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORTS=$(SLEW_REPORTS) \
+slew_run = env SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORTS=$(SLEW_REPORTS) SLEW_SPARE_PATTERN='$(SLEW_SPARE_PATTERN)' \
 	SLEW_LIBS="$(call FLAT_CELL_LIBS,$(3)) $(FLAT_MACRO_LIBS)" SLEW_NETLISTS="$(SLEW_NETLISTS_$(1))" \
 	SLEW_SPEFS="$(call SLEW_SPEFS_$(1),$(3))" SLEW_SDC=$(call SLEW_SDC,$(1),$(2)) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_slew.tcl > $(call slew_log,$(1),$(2),$(3)) 2>&1 \
@@ -349,6 +350,10 @@ test-top-scripts:
 		SLEW_PARTITIONS="$(filter-out u_slice3:%,$(FLAT_PARTITIONS))" SLEW_REPORTS=$(TOP_CASES)/slew_bare \
 		> $(TOP_CASES)/slew_bare.log 2>&1
 	grep -q "clock_slew: FAIL: $(TOP_LEVEL) func SS: [0-9]* clock nets have no parasitics" $(TOP_CASES)/slew_bare.log
+	@echo "test-top-scripts: clock-path slew with the spare flops' tied clocks not excused"
+	! $(MAKE) --no-print-directory clock-slew SLEW_LEVELS=acc_slice SLEW_MODES=func SLEW_CORNERS=SS \
+		SLEW_SPARE_PATTERN=no_such_cell SLEW_REPORTS=$(TOP_CASES)/slew_spares > $(TOP_CASES)/slew_spares.log 2>&1
+	grep -q "clock_slew: FAIL: acc_slice func SS: [0-9]* register clock pins carry no clock, first spare_c" $(TOP_CASES)/slew_spares.log
 	@echo "test-top-scripts: port groups that disagree with flat timing"
 	! python3 scripts/compare_port_groups.py --flat tests/cases/top/port_groups_flat.log \
 		--views tests/cases/top/port_groups_views.log > $(TOP_CASES)/port_groups.log
@@ -370,4 +375,4 @@ test-top-scripts:
 	! python3 scripts/compare_port_groups.py --ports --flat tests/cases/top/port_groups_flat.log \
 		--views tests/cases/top/port_groups_views.log > $(TOP_CASES)/port_slack.log
 	grep -q "compare_port_groups: FAIL: no port slack in the flat logs" $(TOP_CASES)/port_slack.log
-	@echo "test-top-scripts: 14 passed, 0 failed"
+	@echo "test-top-scripts: 15 passed, 0 failed"

@@ -265,12 +265,24 @@ foreach clock $clocks {
   }
 }
 
-# Fail on register clock pins that no clock reaches, since nothing limits their slew
+# Fail on register clock pins that no clock reaches, since nothing limits their slew. The spare flops'
+# clock pins are tied low until a fix uses them, so they are counted apart.
 set unclocked {}
+set spare_pattern [expr { [info exists ::env(SLEW_SPARE_PATTERN)] ? $::env(SLEW_SPARE_PATTERN) : "" }]
+set spares 0
 foreach name [array names register] {
-  if { ![info exists read($name)] } {
+  if { [info exists read($name)] } {
+    continue
+  }
+  set leaf [lindex [split $name /] end-1]
+  if { $spare_pattern ne "" && [string match $spare_pattern $leaf] } {
+    incr spares
+  } else {
     lappend unclocked $name
   }
+}
+if { $spares > 0 } {
+  puts "clock_slew: $session: $spares spare flops with their clock pins tied, not on the tree"
 }
 if { [llength $unclocked] > 0 } {
   lappend failures "[llength $unclocked] register clock pins carry no clock, first [lindex [lsort $unclocked] 0]"
