@@ -31,8 +31,12 @@ SPARE_GDS_acc_drain :=
 SPARE_GDS_huia_acc := $(foreach level,acc_slice acc_drain,$(call SPARE_RELEASE,$(level))/final.gds)
 
 SPARE_CHECK_DIR := build/spare/checks
+SPARE_PICTURE_WIDTH_acc_slice := 800
+SPARE_PICTURE_WIDTH_acc_drain := 800
+SPARE_PICTURE_WIDTH_huia_acc := 1600
 
-.PHONY: $(addprefix spare-,$(SPARE_LEVELS)) $(addprefix spare-check-,$(SPARE_LEVELS)) test-spare-check
+.PHONY: $(addprefix spare-,$(SPARE_LEVELS)) $(addprefix spare-check-,$(SPARE_LEVELS)) $(addprefix spare-picture-,$(SPARE_LEVELS)) \
+	test-spare-check
 
 # Stamp of files and settings in a level's spare folder: level, name, files, settings
 define spare_stamp
@@ -68,6 +72,11 @@ $(call SPARE_RELEASE,$(1))/final.def: $(call SPARE_RESULTS,$(1))/merge.sha256
 		LAYOUT_PICTURE_PNG=$(call SPARE_RELEASE,$(1))/routed.png
 
 spare-$(1): $(call SPARE_RELEASE,$(1))/final.def
+
+# Picture of the clusters among the registers and macros
+spare-picture-$(1): $(call SPARE_RELEASE,$(1))/final.def
+	python3 scripts/spare_picture.py --def $(call SPARE_RELEASE,$(1))/final.def $(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) \
+		--width $(SPARE_PICTURE_WIDTH_$(1)) --out $(call SPARE_RELEASE,$(1))/spares.png
 
 # Clusters, ties, reach and area of the release against 1.0
 spare-check-$(1): $(call SPARE_RELEASE,$(1))/final.def
