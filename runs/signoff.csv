@@ -80,3 +80,20 @@ huia_acc,setup_slack_ns,0.063748
 huia_acc,synth_cells,3605
 huia_acc,timed_endpoints,9662
 huia_acc,wire_length_um,279928
+huia_acc_1_1,bench_border_latency_cycles,6
+huia_acc_1_1,bench_psum_beats_per_cycle,4
+huia_acc_1_1,bench_release_latency_cycles,24
+huia_acc_1_1,bench_results_per_cycle,4
+huia_acc_1_1,cell_area_um2,1883.59
+huia_acc_1_1,core_area_um2,73962.1
+huia_acc_1_1,die_area_um2,75658
+huia_acc_1_1,excepted_endpoints,368
+huia_acc_1_1,exceptions,22
+huia_acc_1_1,hold_slack_ns,0.004928
+huia_acc_1_1,max_delays_ns,16.813
+huia_acc_1_1,period_ns,0.937
+huia_acc_1_1,power_mw,329.162
+huia_acc_1_1,setup_slack_ns,0.063748
+huia_acc_1_1,synth_cells,3605
+huia_acc_1_1,timed_endpoints,9662
+huia_acc_1_1,wire_length_um,280040
