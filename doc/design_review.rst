@@ -7,8 +7,9 @@ started, by working concrete cases through it. Every entry below is a fault
 with the case that shows it, the change that followed or the reason for none,
 and the test or run that covers it. DR-01 to DR-13 come from the first
 review, DR-14 to DR-18 from the review of the changes it caused, DR-19 to
-DR-27 were found while the specification was written, and DR-28 while the
-protocol was modelled.
+DR-27 were found while the specification was written, DR-28 while the
+protocol was modelled, and DR-54 to DR-59 by reading release 1.0 and its
+hand-off folder as the team that receives the strip.
 
 Bench runs are named by their ``+test`` value (``make bench`` runs them all),
 and ``make drain-bench`` runs the drain's own testbench.
@@ -478,3 +479,69 @@ and ``make drain-bench`` runs the drain's own testbench.
      - medium
      - Stated. The design is fixed at four lanes.
      - ``make synth-drain5``
+   * - DR-54
+     - The budget table and the integration notes gave the AHB-Lite group
+       of ``huia_acc`` the core clock's reference (628.6 ps at
+       ``u_reg_bridge_core.bridge_rdata[6]/CLK`` at SS, 359.8 ps at FF),
+       because the table's generator read only the ``clk_core`` reference
+       of flat timing. Those ports are timed against ``clk_fabric``, whose
+       registers are clocked about 120 ps after the port at SS, so a bus
+       budgeted from the table was some 500 ps off.
+     - high
+     - Every row of the table carries its clock and that clock's reference
+       in each mode and corner. Flat timing prints the reference of every
+       clock, and the generator fails where a group's clock has none.
+       ``clk_fabric``'s insertion stands beside ``clk_core``'s in the
+       integration notes.
+     - ``make handoff``, ``make test-handoff-checks``, run ``release_1_1``
+   * - DR-55
+     - The hand-off's constraints were the implementation's, which source
+       the sign-off command's helper from its installation and pick their
+       reference pins by a procedure at run time. Without that installation
+       they cannot be read, and the reference can move with the netlist.
+     - high
+     - The hand-off writes standalone constraints from the resolved session,
+       with the reference pins named and every port delay as a number. A
+       fresh timing session on the hand-off folder alone must load them
+       without a warning and give each port group flat timing's worst slack.
+     - ``make handoff-sdc-check``, ``make test-handoff-checks``, run
+       ``release_1_1``
+   * - DR-56
+     - The strip's LEF (4.2 MB) gave each supply pin the whole top grid,
+       about 28,000 vias from M1 to M9 under each of ``VDD`` and ``VSS``,
+       and obstructions on the threshold-voltage implant layers, while the
+       integration notes put the supply pins on the M9 straps.
+     - medium
+     - The supply pins are the M9 straps alone, and the obstructions lie on
+       routing and cut layers only. A check holds every signal pin to the
+       edge, layer and place that the routed DEF gives it, the supply pins
+       to M9 and the outline to the die.
+     - ``make abstract-check``, ``make test-handoff-checks``, run
+       ``release_1_1``
+   * - DR-57
+     - The release notes and the README named release 1.0 by a git tag,
+       which the delivered repository does not carry, so ``git checkout
+       v1.0`` fails there.
+     - low
+     - Each release is named by its commit, in a release table with its
+       run and its state at each level, and the rebuild commands work on
+       the delivered branch.
+     - ``doc/release.rst``
+   * - DR-58
+     - The hand-off views were built into ``build/handoff`` only, so no
+       release showed what changed in them, and nothing checked that a
+       rebuild gave the views that were handed over.
+     - medium
+     - The text views that integration reads are committed in ``views/``
+       and listed under ``[[rebuilt]]`` in the strip's 1.1 configuration,
+       so that the sign-off compares them with each rebuild.
+     - sign-off ``rebuilt``, run ``release_1_1``
+   * - DR-59
+     - Release 1.0 carries no spare cells, so any late logic fix would need
+       new base layers at every level that it touches.
+     - medium
+     - Release 1.1 adds spare-cell clusters at every level as an ECO stage
+       on 1.0's routed databases, on free sites only, with every input tied
+       and only the tie nets routed (``doc/plan.rst``, Spare cells). The
+       sign-off's ``frozen`` check holds each level to its 1.0 layout.
+     - sign-off ``frozen``, ``make spare-check``, run ``release_1_1``

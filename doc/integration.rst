@@ -14,7 +14,12 @@ Hand-off views
 
 Every view is built from a clean checkout by ``make handoff``, which runs the
 whole flow of both levels first if needed. The views are collected in
-``build/handoff/``. None of them is kept in the repository.
+``build/handoff/``. The text views (the abstract, the timing views, the
+constraints, the pin order and the budget table) are also committed in
+``views/``, where you can see what changed from one release to the next, and
+the strip's sign-off compares each rebuild with them. The figures below are
+those of release 1.1, commit ``81dc247`` (run ``release_1_1``), unless a run
+is named.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +105,7 @@ parasitics and constraints, with the kit's cell and memory Liberty) in a new
 session of the layout tool. It fails on any warning while the hand-off's
 files are read, and wherever the worst slack of the design or of a port
 group differs by more than 0.1 ps from flat timing, in both modes at SS and
-FF. On the layout of release 1.0 (``make handoff-views
-HANDOFF=build/handoff_trial``) all 42 slacks agree exactly.
+FF. On run ``release_1_1`` all 42 slacks agree exactly.
 
 Note that a plain OpenSTA (3.1.0) reads the same files without a warning but
 times the output groups differently. In its run of the same check at SS in
@@ -170,7 +174,7 @@ them pessimistic. Each view's first line names the guards.
 at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded as the
 constraints say: on the strip's view and flat on the extracted layout of all
 three levels. It compares each port group's worst slack and each port's own
-worst setup and hold slack. On run ``release_1_0`` the view reads less slack
+worst setup and hold slack. On run ``release_1_1`` the view reads less slack
 than flat timing on all 18 group checks and at all 925 timed ports (53 ports,
 the scan and test ports among them, have no path in the functional mode on
 either side):
@@ -182,8 +186,8 @@ core inputs                -0.9 ps       -3.5 / -3.2 ps
 ``core{n}_ready``          -1.3 ps       -1.0 / -1.0 ps
 ``spad_ready``             -1.1 ps       -3.2 / -3.1 ps
 ``spad_*`` outputs         -1.9 ps       -1.6 / -1.4 ps
-``ahb`` inputs             -1.2 ps       -2.2 / -1.9 ps
-``ahb`` outputs            -1.6 ps       -0.4 / -0.5 ps
+``ahb`` inputs             -1.3 ps       -2.2 / -1.9 ps
+``ahb`` outputs            -1.5 ps       -0.4 / -0.5 ps
 Every port                 -0.8 to       -0.35 to -3.5 /
                            -3.7 ps       -0.5 to -3.2 ps
 =========================  ============  =================
@@ -221,8 +225,8 @@ register arrival of each clock, from flat timing. A group takes the clock of
 its ports' delays in the hand-off's constraints, and a group with ports on
 both clocks has a row for each. A partition's reference is its own mean
 register arrival after its clock pin, from its timing view. The table fails
-to build where a group's clock has no reference. Flat timing of release 1.0
-(``make handoff-views HANDOFF=build/handoff_trial``):
+to build where a group's clock has no reference. Flat timing of run
+``release_1_1``:
 
 ===========  ==========================  =====  ==========  ============  ============  =====================
 Level        Ports                       Mode   Clock       Inputs (ps)   Outputs (ps)  Reference (SS / FF)
@@ -311,11 +315,11 @@ Clocks and resets
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
 clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, runs ``make_signoff_3`` and ``release_1_0``),
+FF (mean register arrival, ``make clock-report``, runs ``release_1_0`` and ``release_1_1``),
 the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The fabric
 clock reaches only the top's 104 registers, about 120 ps after ``clk_fabric`` at SS
 (108.4 to 135.2 ps) and about 62 ps after it at FF (54.8 to 75.1 ps), by the same
-report of run ``release_1_0``. The strip's port delays are measured from each
+report of both runs. The strip's port delays are measured from each
 clock's mean arrival, not from the edge at the port.
 You must therefore either time the strip from its timing views, which carry
 the insertion in their clock-to-output and setup arcs, or balance your clock
@@ -395,7 +399,7 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
-Each partition's own drop is measured by its sign-off run (run ``release_1_0``: 0.77% in a slice
+Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` and ``release_1_1``: 0.77% in a slice
 and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
 solver loads each partition at one node in its middle, and 0.86% by the
 project's own solver with each partition drawing along its supply stripes

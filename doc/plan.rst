@@ -68,7 +68,10 @@ The plan first estimated 20,000 cells for a slice, 18,000 for the drain and
 cells are the synthesis's, without macros. Placed cells are all the cells of
 the routed layout of the level, with taps, fill, buffers and the clock tree,
 and logic cells are what the sign-off counts as the design (``logic_cells``,
-the synthesized cells less buffers and ties).
+the synthesized cells less buffers and ties). The placed cells are those of
+release 1.0. Release 1.1 adds the spare cells and their ties (Spare cells),
+which serve no function and are counted apart, four slices' worth in the
+strip's total.
 
 .. list-table::
    :header-rows: 1
@@ -79,30 +82,35 @@ the synthesized cells less buffers and ties).
      - Synthesized
      - Logic
      - Placed
+     - Spares and ties
    * - ``acc_slice``
      - 20,000
      - 14,913
      - 15,086
      - 15,081
      - 22,926
+     - 330
    * - ``acc_drain``
      - 18,000
      - 18,926
      - 18,730
      - 18,726
      - 26,370
+     - 255
    * - ``huia_acc``, top only
      - 12,000
      - 3,602
      - 3,605
      - 3,600
      - 17,357
+     - 210
    * - Strip (``all_levels_cells``)
      - about 110,000
      - 82,180
      -
      - 82,650
      -
+     - 1,785
 
 The strip counts 82,650 logic cells against the about 110,000 of the
 specification, 25% fewer. The estimates assumed about 1,400 flops and
@@ -950,7 +958,9 @@ each partition from its synthesized cells and macros at the target less the
 growth that its last routed run measured, and the top from the partitions'
 views. The partitions are 94.77 um tall (343 rows), which keeps the strip at
 6:1 and leaves the slice wide enough for the 128 response pins on its south
-edge at 16 tracks each.
+edge at 16 tracks each. The last column is the sign-off's
+``utilisation_pct`` of run ``release_1_1``, with the spare cells (Spare
+cells), which stay within the specification's 52% and 56%.
 
 .. list-table::
    :header-rows: 1
@@ -960,21 +970,25 @@ edge at 16 tracks each.
      - Growth planned (points)
      - Utilization, routed
      - Run
+     - With the spares of release 1.1
    * - ``acc_slice``
      - 127.0 x 94.77
      - 5.8
      - 51.6%
      - ``acc_slice_route_6``
+     - 51.84%
    * - ``acc_drain``
      - 95.9 x 94.77
      - 7.6
      - 55.8%
      - ``acc_drain_route_4``
+     - 55.89%
    * - ``huia_acc``
      - 675.2 x 112.05 (6.03:1)
      -
      - 80.1% (partitions counted as macros)
      - ``huia_acc_route_ports``, ``make_signoff_1``
+     - 80.13%
 
 Channels
 --------
@@ -1359,6 +1373,121 @@ a change of the numbering must reach the port lists of both modes and the
 placement's list of unconstrained partition scan outputs.
 
 SLVT cells are at most 35% of the cells at every level.
+
+Spare cells
+===========
+
+From release 1.1 on (commit ``81dc247``), every level carries clusters of
+spare cells, so that a logic fix found late can be made in the metal layers
+alone. A cluster holds
+13 spares and one pair of tie cells, 112 sites or 1.63 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``AOI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - 1 each
+     - high
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - low (D, SI, SE and CLK)
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - the ties of the cluster
+
+A late fix is most often an inverted or gated term, a changed select or a
+missing enable. The inverters, NAND and NOR gates make any small function,
+AOI21, OAI21 and AOI22 a two-level term in one cell, and the XOR2 a parity
+or compare bit. The buffer repairs a load or drives a long new wire. The kit
+has no two-input mux, so the AO22 with one of the cluster's inverters on the
+select stands in for one. The scan flop gives a missing pipeline or state
+bit. A fix that uses it must also connect its clock to a nearby leaf of the
+clock tree, since every spare input, the clock included, is tied. Every
+spare is RVT at x1 or x2 and outside the synthesis's dont-use list. The XOR2
+is the x2 size because it is smaller than the x1.
+
+The clusters are spread from the floorplan. Every register and every port pin
+of a level lies within a stated Manhattan distance of a cluster's centre: 25
+um in the partitions, and 55 um at the top, whose logic sits in channels
+10.4 um wide and 94.8 um tall, so that a cluster halfway up a channel reaches
+its far corners at 47.4 + 5.2 um. The spare stage
+(``flow/scripts/spare_cells.tcl``) finds the free sites, the register groups
+(a register's first instance level, ``g_bank[2]`` or ``u_west_fifo``) and
+the port groups (bus names) on the routed database by query, and picks
+cluster places from free sites every 3 um by a greedy cover with a 2 um
+margin. A cluster that falls in the top's fabric region joins that region.
+
+The stage runs on release 1.0's routed database of each level. It removes the
+fill, places the spares and ties on free sites with every other cell locked,
+checks that no cell of 1.0 moved, routes the tie nets, places the fill again
+and sets ``dont_touch`` on the spares, the ties and the tie nets, so that a
+later repair step keeps them. Instances are named by cluster and kind
+(``spare_c3_nand2_0``), ties ``spare_c3_tiehi`` and ``spare_c3_tielo``, and
+tie nets ``spare_c3_hi`` and ``spare_c3_lo``. The spare
+flops are on no scan chain. The sign-off's ``frozen`` check holds each level
+to its 1.0 layout, with the spares and ties as the only exception, and
+``make spare-check-LEVEL`` checks the ties, the open outputs, the chains, the
+reach of every group and the area on the final DEF. Spares are the one kind
+of cell that serves no function, and every cell figure counts them apart.
+
+.. list-table:: Spare cells of release 1.1 (``make spare-check-LEVEL``, run ``release_1_1``)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Ties
+     - Spare area
+     - Utilization, 1.0 to 1.1
+     - Worst reach
+   * - ``acc_slice``
+     - 22
+     - 286
+     - 44
+     - 35.93 um2
+     - 51.53% to 51.84% (limit 52%)
+     - 22.9 um (``u_drain_port``)
+   * - ``acc_drain``
+     - 17
+     - 221
+     - 34
+     - 27.76 um2
+     - 55.57% to 55.89% (limit 56%)
+     - 22.9 um (``rsp_east_tag``)
+   * - ``huia_acc``, top only
+     - 14
+     - 182
+     - 28
+     - 22.86 um2
+     - 80.10% to 80.13% (with the partitions)
+     - 52.9 um (``u_drain_arbiter``)
+
+The drain has 0.11 points left under its utilization, room for about six
+more clusters.
 
 Drain lanes
 ===========

@@ -1,55 +1,130 @@
-=====================
-Huia-ACC release 1.0
-=====================
-
-Release 1.0 (git tag ``v1.0``) is the design of commit ``13d4e27``; the
-commits after it up to the tag change only documents and run records. Every
-figure on this page comes from run ``release_1_0`` (``runs/release_1_0.rst``):
-``make -k signoff THREADS=10`` in a clean checkout of that commit, placed so
-that the sign-off found the locked limits, then ``make handoff`` in the same
-checkout and ``signoff run signoff/LEVEL.toml --release`` at every level.
-
-What 1.0 contains
+=================
+Huia-ACC releases
 =================
 
-- The RTL of the strip (``rtl/``), frozen at ``bafb5de`` with one later change,
-  the four drain scan chains (``doc/plan.rst``, RTL freeze).
-- The testbench (``tb/``), the reference model (``model/``), the protocol
-  models and proofs (``proofs/``).
-- The constraints of every level and mode (``constraints/``), the layout flow
-  with its settings (``flow/``), the project's own checks (``scripts/``) and
-  the sign-off configuration (``signoff/``).
-- The layout of the three levels and the hand-off views that ``make signoff``
-  and ``make handoff`` build from them: the strip's GDS and LEF, its timing
-  views at SS, FF and TT, the netlists and parasitics of every level, both
-  modes' constraints, the pin order, the budget table and the flat timing
-  reports. ``doc/integration.rst`` lists each file.
+Huia-ACC is delivered as the main branch of this repository, and a release
+is named by the commit whose design it is. Later commits up to the next
+release change only documents, run records and the landing test. Each
+release's figures come from one run in a clean checkout of its commit,
+placed so that the sign-off found the locked limits: ``make -k signoff``,
+then ``make handoff``, then the sign-off's release bars (``--release``) on
+the release's configuration of every level.
 
-Sign-off state
-==============
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 14 14 18 20
 
-==========  ===========================================  ================================
-Level       ``make signoff``                             Release bars (``--release``)
-==========  ===========================================  ================================
-acc_slice   SIGNOFF PASS, 29 passed                      SIGNOFF PASS
-acc_drain   SIGNOFF PASS, 29 passed                      SIGNOFF PASS
-huia_acc    SIGNOFF OPEN, 29 passed, open: ir            SIGNOFF FAIL on ir
-==========  ===========================================  ================================
+   * - Release
+     - Commit
+     - Run
+     - ``acc_slice``
+     - ``acc_drain``
+     - ``huia_acc``
+     - What changed
+   * - 1.0
+     - ``13d4e27``
+     - ``release_1_0``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (``ir``, ``tool:`` rows)
+     - first release
+   * - 1.1
+     - ``81dc247``
+     - ``release_1_1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (``ir``, ``tool:`` rows)
+     - spare cells at every level; hand-off views that integration can use
+       as delivered, committed in ``views/``
 
-Both partitions are signed off. The strip is not: its static drop stays
-open on two ``tool:`` rows of ``signoff/pending``, and under the release bars
-an open ``tool:`` row is a failure, so the strip fails them on ``ir`` alone.
-1.0 is released with that item open.
+Release 1.1
+===========
 
-Timing on the extracted layout: setup +63.7 ps and hold +4.9 ps at the top on
-the partitions' views (sign-off), slices +16.7 / +12.9 ps and drain +31.3 /
-+9.9 ps, flat timing across all three levels +16.6 ps setup (SS) and +5.3 ps
-hold (FF) in both modes. The strip's timing views read 0.4 to 3.5 ps
-pessimistic against flat timing on every port group and 0.35 to 3.7 ps at
-every timed port, optimistic nowhere (``make view-check``).
+Release 1.1 is release 1.0's routed layout of every level with spare-cell
+clusters (``doc/plan.rst``, Spare cells), and a hand-off that integration can
+use as delivered, without the sign-off command's installation. The RTL, the constraints and the layout
+of 1.0 are unchanged: ``make signoff`` rebuilds 1.0 at every level with its
+own configurations (``signoff/LEVEL.toml``), whose ``record`` check compares
+every figure with ``runs/signoff.csv``, and then derives 1.1 from 1.0's
+routed databases. Each level of 1.1 has a configuration of its own
+(``signoff/LEVEL_1_1.toml``) with the same limits, whose ``frozen`` check
+holds it to its 1.0 layout, with the spares and their ties as the only
+exception.
 
-Open items
-==========
+Every figure of this section comes from run ``release_1_1``
+(``runs/release_1_1.rst``), in a clean checkout of ``81dc247``.
+
+==============  =============================================  ================================
+Level           ``make signoff``                               Release bars (``--release``)
+==============  =============================================  ================================
+acc_slice_1_1   SIGNOFF PASS, 30 passed                        SIGNOFF PASS
+acc_drain_1_1   SIGNOFF PASS, 30 passed                        SIGNOFF PASS
+huia_acc_1_1    SIGNOFF OPEN, 31 passed, open: ir              SIGNOFF FAIL on ir
+==============  =============================================  ================================
+
+Both partitions are signed off. The strip is not, for the same reason as
+in 1.0: its static drop stays open on two ``tool:`` rows of
+``signoff/pending``, and under the release bars an open ``tool:`` row is a
+failure. ``frozen`` passed at every level (330, 255 and 210 cells added,
+none moved or removed), ``rebuilt`` passed at the strip (10 of 10 views) and
+``levels`` found both partitions' 1.1 runs passed. The 1.0 runs of the same
+``make signoff`` passed ``record`` at every level.
+
+The spares left the timing as it was: setup and hold +16.7 / +12.9 ps in the
+slice, +31.3 / +9.9 ps in the drain and +63.7 / +4.9 ps at the top, flat
+timing +16.6 ps setup (SS) and +5.3 ps hold (FF) in both modes, each equal
+to 1.0's within 0.01 ps. Utilization rose from 51.53% to 51.84% in the slice
+and from 55.57% to 55.89% in the drain, within the specification's 52% and
+56%. The strip's timing views read 0.4 to 3.5 ps pessimistic against flat
+timing on every port group and 0.35 to 3.74 ps at every timed port,
+optimistic nowhere (``make view-check``).
+
+What changed in the hand-off
+----------------------------
+
+The text views that integration reads are committed in ``views/`` from 1.1
+on, and the strip's sign-off compares them with the views that each rebuild
+writes (``[[rebuilt]]``). From 1.0 to 1.1 they changed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change and reason
+   * - ``huia_acc.lef``
+     - Written from the routed DEF (``scripts/strip_lef.py``). The supply
+       pins are the M9 straps alone, where the bumps land, and the
+       obstructions lie on the routing and cut layers only. 1.0's abstract
+       gave each supply pin the whole grid from M1 to M9 (about 28,000 vias
+       each) and obstructed the implant layers. 0.26 MB against 4.2 MB.
+       ``make abstract-check`` holds the abstract to the DEF.
+   * - ``huia_acc_func_slow.sdc`` and the three others of each mode and
+       corner
+     - New. 1.0 handed over the implementation's constraints, which need the
+       sign-off command's installation and pick their reference pins at run
+       time. 1.1 writes standalone constraints from the resolved session,
+       one file a mode and corner because the reference pin follows each
+       corner's arrivals, and ``make handoff-sdc-check`` times the hand-off
+       folder alone against flat timing.
+   * - ``budgets.csv``
+     - Every row names its clock. 1.0 gave the AHB-Lite group the core
+       clock's reference (628.6 ps at SS); it counts from the fabric clock's
+       (118.9 ps at SS and 61.1 ps at FF).
+   * - ``huia_acc_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - Rebuilt from the 1.1 netlists and parasitics. The header names its
+       source without a path. Their table values differ from 1.0's by at most 0.69 ps at SS, 0.31 ps at FF and 0.43 ps at TT, because the tie nets' routing moved a few neighbouring wires.
+   * - ``huia_acc_pins.csv``
+     - Unchanged but for a first line that names its generator. The spares
+       add no pin.
+
+The netlists and parasitics in ``build/handoff`` are now the ones that the
+sign-off runs wrote and that flat timing reads. 1.0 copied the layout flow's
+netlists, which lack some wires of the sign-off's (the drain's
+``clknet_*`` and scan output wires) and so do not match the parasitics.
+
+Open items of 1.1
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -58,64 +133,88 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - ``huia_acc:ir:drop/VDD`` and ``drop/VSS`` (``tool:`` rows)
+   * - ``huia_acc_1_1:ir:drop/VDD`` and ``drop/VSS`` (``tool:`` rows)
      - 3.27% (VDD) and 3.18% (VSS) against the top's 2%
      - The sign-off's drop solver loads each hardened partition at one node
-       tied to the middle of its supply stripes, so 91 to 94% of a
-       partition's current enters the top grid within 20 um of its middle
-       (``make ir-entry``, ``runs/huia_acc_ir_load.rst``), where the
-       partition draws it along its whole stripes. The project's own solver
-       (``make grid-drop``) stands in: 0.84% and 0.86% with the current
-       spread along the stripes, and within 4.4% of the sign-off's figure
-       with the sign-off's load.
+       tied to the middle of its supply stripes (``runs/huia_acc_ir_load.rst``).
+       ``make grid-drop`` stands in: 0.84% and 0.86% with the current spread
+       along the stripes.
    * - ``ir-total`` (own check)
      - 4.04% and 3.83% against 3% a rail
-     - It adds the sign-off's top figure above to the slice's 0.77% and
-       0.66%. With the top's share from ``make grid-drop``
-       (``ir-total-grid``) the totals are 1.61% and 1.52%.
+     - It adds the sign-off's top figure to the slice's 0.77% and 0.66%.
+       With the top's share from ``make grid-drop`` (``ir-total-grid``) the
+       totals are 1.61% and 1.52%.
+   * - Standalone constraints in other tools
+     - up to 54.6 ps more slack at the outputs in a plain OpenSTA 3.1.0
+     - OpenSTA takes an output delay's reference pin at its late arrival with
+       no reconvergence credit, where flat timing takes the early arrival and
+       credits the shared clock path (``doc/integration.rst``,
+       Constraints). The constraints' check runs in flat timing's tool.
+   * - Spare flops
+     - clock pins tied low
+     - A fix that uses a spare flop must connect its clock to a leaf of the
+       clock tree as well. The clock-path slew check counts the tied pins
+       apart by name.
    * - Memory figures
      - every slack and power figure through an accumulator or table macro
      - The kit has only typical views of the register files and the RAM;
        they are derated by 10% at SS and FF, and the figures are estimates.
    * - Arbiter wait monitor
      - not judged by the sign-off's bench, gate-level and mutant runs
-     - The sign-off's bench may not reach inside the design, so
-       ``tb/bank_wait_monitor.sv`` runs in ``make bench`` only
+     - ``tb/bank_wait_monitor.sv`` runs in ``make bench`` only
        (``runs/verification_3.rst``).
    * - Scope of the view check
      - functional mode, ports driven by ``BUFx4``
-     - The check does not time scan shift, nor weaker drivers, whose larger
-       resistance makes the pins' lumped load cost more
+     - The check does not time scan shift, nor weaker drivers
        (``doc/integration.rst``, Timing views).
    * - Mutant survivors
      - listed in ``runs/verification_1.rst`` and ``runs/verification_2.rst``
-     - none visible at the strip's ports in functional operation; the bars
-       (26 of 30, 14 of 20) are met at every level.
+     - the bars (26 of 30, 14 of 20) are met at every level.
 
-Rebuilding 1.0
-==============
+Rebuilding
+==========
 
-From a clean checkout of the tag, beside which the sign-off finds its locked
-limits if you want the ``lock`` check judged:
+Any commit of main from 1.1's on builds both releases. From a clean
+checkout beside which the sign-off finds its locked limits (so that the
+``lock`` check is judged):
 
 .. code-block:: sh
 
-   git checkout v1.0
-   make -k signoff THREADS=10      # every level, the own checks, the hand-off and the view check
-   make handoff                    # the views again into build/handoff
-   signoff run signoff/acc_slice.toml --release
-   signoff run signoff/acc_drain.toml --release
-   signoff run signoff/huia_acc.toml --release
+   git checkout 81dc247            # or stay on the newest commit of main
+   make -k signoff THREADS=10      # 1.0 at every level, then 1.1, its hand-off and the own checks
+   make handoff THREADS=10         # the 1.1 views again into build/handoff
+   signoff run signoff/acc_slice_1_1.toml -j 10 --release --out build/release/acc_slice_1_1
+   signoff run signoff/acc_drain_1_1.toml -j 10 --release --out build/release/acc_drain_1_1
+   signoff run signoff/huia_acc_1_1.toml -j 10 --release --out build/release/huia_acc_1_1
 
-The layout steps are deterministic with their thread counts pinned, so the
-rebuild gives the same figures, which the sign-off's ``record`` check
-compares with ``runs/signoff.csv``. ``make signoff`` took 38 to 45 minutes
-on 15 cores.
+The 1.0 sign-off runs of ``make signoff`` go to ``build/signoff/LEVEL``, the
+1.1 runs to ``build/signoff_1_1/LEVEL``, and the own checks and the hand-off
+read 1.1 (``RELEASE=1_0`` points them at 1.0). To rebuild release 1.0 as it
+was delivered, check out ``13d4e27`` and run the commands of
+``runs/release_1_0.rst``. The layout steps are deterministic with their
+thread counts pinned, so a rebuild gives the same figures, which the
+``record`` check compares with ``runs/signoff.csv``. ``make signoff`` took
+91 minutes on 15 cores in run ``release_1_1``: 43 for release 1.0, 41 for release
+1.1 and its hand-off, and 7 for the own checks.
 
-After 1.0
+Release 1.0
+===========
+
+Release 1.0 is the design of commit ``13d4e27`` (run ``release_1_0``,
+``runs/release_1_0.rst``). Both partitions passed the sign-off and its
+release bars. The strip's run ended SIGNOFF OPEN on its static drop alone,
+3.27% (VDD) and 3.18% (VSS) against the top's 2%, on two ``tool:`` rows of
+``signoff/pending``, and failed the release bars on ``ir`` for that reason.
+Its timing on the extracted layout: setup +63.7 ps and hold +4.9 ps at the
+top on the partitions' views, slices +16.7 / +12.9 ps, drain +31.3 / +9.9
+ps, flat timing +16.6 ps setup (SS) and +5.3 ps hold (FF).
+
+After 1.1
 =========
 
-1.0 stays buildable as it is. A later change comes either as an ECO on its
-routed database (the ECO stage, ``flow/scripts/eco.tcl``, writes a variant
-of its own beside the flow's results) or as a new variant of the design with
-its own configuration, never as an edit of 1.0's configuration.
+A change comes either as an ECO on the last release's routed databases,
+written as a variant of its own beside the flow's results and signed off by
+a configuration of its own with a ``[frozen]`` table, or as a new variant of
+the design, never as an edit of an earlier release's configuration. A logic
+fix should use the spare cells and change the metal layers alone, so that
+its ``frozen`` table can keep ``base_layers``.

@@ -94,3 +94,13 @@ release_1_0,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
 release_1_0,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
 release_1_0,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
 release_1_0,flat,final,16.6,0.0,5.3,,,,2026-12-26
+release_1_1_record,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-26
+release_1_1_record,acc_drain_1_1,signoff,31.3,0.0,9.9,,0,4108.0,2026-12-26
+release_1_1_record,huia_acc_1_1,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
+release_1_1,acc_slice,signoff,16.7,0.0,12.9,,0,3655.3,2026-12-26
+release_1_1,acc_drain,signoff,31.3,0.0,9.9,,0,4080.2,2026-12-26
+release_1_1,huia_acc,signoff,63.7,0.0,4.9,,0,1860.7,2026-12-26
+release_1_1,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-26
+release_1_1,acc_drain_1_1,signoff,31.3,0.0,9.9,,0,4108.0,2026-12-26
+release_1_1,huia_acc_1_1,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
+release_1_1,flat,final,16.6,0.0,5.3,,,,2026-12-26
