@@ -32,7 +32,9 @@ FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
 -include proofs/model.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include flow/start.mk
 -include flow/release.mk
+-include flow/metal.mk
 include scripts/verif.mk
 
 LEVELS := acc_slice acc_drain huia_acc
