@@ -70,7 +70,8 @@
       "+test=end_slices",
       "+test=registers",
       "+test=collisions",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -231,10 +231,14 @@ A band gives 16 writes, k = 0 to 15, in increasing k. For the band of slice
      - result of word 8k + floor(j/4), lane j mod 4
    * - parameters of byte j
      - table entry 4g + (j mod 4), g the band's channel group
+   * - value of byte j
+     - -127 to 127 (0x81 to 0x7F), or 0 to 127 with ``CTRL.RELU`` 1
 
 Each result is the INT8 of the lane arithmetic in the specification, section
-Arithmetic of the lanes. The writes of one band come in order of k. Writes of
-different bands never interleave.
+Arithmetic of the lanes. From release 1.2 the results are symmetric INT8, so
+no byte of ``spad_data`` is ever 0x80, and a lane value below -127 saturates
+to 0x81. The writes of one band come in order of k. Writes of different bands
+never interleave.
 
 AHB-Lite interface
 ==================

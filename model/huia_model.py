@@ -31,16 +31,20 @@ def entry_fields(entry):
     return bias, scale, shift
 
 
-def drain_element(x, entry, relu):
-    """One INT32 accumulator word through bias, scale, rounding shift, saturation and ReLU."""
+def lane_value(x, entry):
+    """Bias, scale and rounding shift of one INT32, before saturation."""
     bias, scale, shift = entry_fields(entry)
     s = signed(x, 32) + bias
     p = s * scale
     if shift == 0:
-        r = p
-    else:
-        r = (p + (1 << (shift - 1))) >> shift
-    q = min(max(r, -128), 127)
+        return p
+    return (p + (1 << (shift - 1))) >> shift
+
+
+def drain_element(x, entry, relu):
+    """One INT32 accumulator word through bias, scale, rounding shift, saturation and ReLU."""
+    r = lane_value(x, entry)
+    q = min(max(r, -127), 127)
     if relu and q < 0:
         q = 0
     return q & 0xFF

@@ -78,6 +78,42 @@ def corner_rounds(rng, rounds, beats_per_core):
     return beats
 
 
+SATURATION_TARGETS = [-(1 << 20), -130, -129, -128, -127, -126, -1, 0, 1, 126, 127, 128, 129, 1 << 20]
+
+
+def saturation_entries():
+    """Group 0 passes each INT32 through, group 1 reaches the same r through bias, scale and shift."""
+    identity = [hm.table_entry(0, 1, 0)] * 4
+    mixed = [hm.table_entry(1000, 256, 8), hm.table_entry(-7, 1, 1), hm.table_entry(3, 0x8000, 16),
+             hm.table_entry(-5, 2, 1)]
+    return identity + mixed
+
+
+def saturation_input(group, lane, target):
+    """The INT32 that gives r = target in a lane of the group."""
+    if group == 0:
+        return target
+    return [target - 1000, 2 * target + 6, 2 * target - 3, target + 5][lane]
+
+
+def saturation_rounds(table):
+    """Two bands a slice, one of each group, every lane taking every target on some word."""
+    beats = []
+    for group in range(2):
+        for core in range(hm.SLICES):
+            for word in range(hm.WORDS):
+                lanes = []
+                for lane in range(hm.LANES):
+                    target = SATURATION_TARGETS[(word + lane) % len(SATURATION_TARGETS)]
+                    value = saturation_input(group, lane, target) & hm.MASK32
+                    if hm.lane_value(value, table[4 * group + lane]) != target:
+                        raise SystemExit(f"saturation input of group {group} lane {lane} misses r = {target}")
+                    lanes.append(value)
+                beats.append((core, 0, hm.DEST_OWN, 0, (group << 7) | word, lanes))
+            beats.append((core, 0, hm.DEST_OWN, 1, group << 7, [0] * hm.LANES))
+    return beats
+
+
 def write_case(folder, name, layer, table, beats):
     strip = hm.Strip(layer, table + [0] * (256 - len(table)))
     for core, _gap, dest, done, addr, lanes in beats:
@@ -125,6 +161,11 @@ def main():
     table = corner_entries(rng, 32)
     write_case(args.out, "arith", hm.Layer(0, 0x0400, 7, 1, 0), table, corner_rounds(rng, 8, 8))
     write_case(args.out, "arith_relu", hm.Layer(1, 0x0800, 7, 0, 0), table, corner_rounds(rng, 4, 8))
+
+    # Create saturation cases around both ends of the INT8 range
+    table = saturation_entries()
+    write_case(args.out, "saturation", hm.Layer(0, 0x2400, 1, 1, 0), table, saturation_rounds(table))
+    write_case(args.out, "saturation_relu", hm.Layer(1, 0x2800, 1, 1, 0), table, saturation_rounds(table))
 
 
 if __name__ == "__main__":

@@ -25,9 +25,39 @@ class DrainArithmetic(unittest.TestCase):
 
     def test_saturation_and_relu(self):
         self.assertEqual(self.element(1000, 0, 1, 0), 127)
-        self.assertEqual(self.element(-1000, 0, 1, 0), -128)
+        self.assertEqual(self.element(-1000, 0, 1, 0), -127)
         self.assertEqual(self.element(-7, 0, 1, 0, relu=1), 0)
         self.assertEqual(self.element(7, 0, 1, 0, relu=1), 7)
+
+    def test_symmetric_saturation(self):
+        # Results with ReLU off and on, for r from an identity entry
+        cases = [
+            (-(1 << 31), -127, 0),
+            (-(1 << 20), -127, 0),
+            (-129, -127, 0),
+            (-128, -127, 0),
+            (-127, -127, 0),
+            (-126, -126, 0),
+            (126, 126, 126),
+            (127, 127, 127),
+            (128, 127, 127),
+            (1 << 20, 127, 127),
+            ((1 << 31) - 1, 127, 127),
+        ]
+        for r, plain, relu in cases:
+            with self.subTest(r=r):
+                self.assertEqual(self.element(r, 0, 1, 0), plain)
+                self.assertEqual(self.element(r, 0, 1, 0, relu=1), relu)
+
+    def test_no_code_0x80(self):
+        # Take r to -128 and -129 through the rounding shift as well
+        entry = hm.table_entry(0, 1, 1)
+        self.assertEqual(hm.lane_value(-257 & hm.MASK32, entry), -128)
+        self.assertEqual(hm.lane_value(-258 & hm.MASK32, entry), -129)
+        for x in (-255, -256, -257, -258, -259):
+            with self.subTest(x=x):
+                self.assertEqual(hm.drain_element(x & hm.MASK32, entry, 0), 0x81)
+        self.assertEqual(hm.drain_element(-(1 << 31) & hm.MASK32, hm.table_entry(-(1 << 31), 0xFFFF, 0), 0), 0x81)
 
     def test_bias_does_not_wrap(self):
         self.assertEqual(self.element(0x7FFFFFFF, 0x7FFFFFFF, 1, 32), 1)

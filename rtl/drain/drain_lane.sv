@@ -155,8 +155,9 @@ module drain_lane #(
   end
 
   // Saturate and apply ReLU
-  assign saturated = shifted_high  ? 8'h7f :
-                     shifted_under ? 8'h80 :
+  // Results are symmetric INT8, so a rounded -128 gives -127, as every value below it does.
+  assign saturated = shifted_high                                ? 8'h7f :
+                     (shifted_under || shifted_rounded == 8'h80) ? 8'h81 :
                      shifted_rounded;
 
   assign out_valid  = shifted_valid;
