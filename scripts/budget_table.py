@@ -23,9 +23,23 @@ def load(path):
 
 
 def port_clocks(path):
-    """Clock of every port delay, and the clocks that the constraints create."""
+    """Clock of every port delay, and the clocks that the constraints create on a source.
+
+    A port delay on a virtual clock (the strip's outside registers, CLOCK_launch and CLOCK_capture)
+    counts for the clock whose name the virtual clock's begins with.
+    """
     text = re.sub(r"\\\n", " ", open(path).read())
-    clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
+    created = re.findall(r"^\s*create_clock\s(.*)$", text, re.M)
+    clocks = []
+    virtual = []
+    for line in created:
+        name = re.search(r"-name\s+(\S+)", line)
+        if name:
+            (clocks if re.search(r"\[get_(ports|pins)\s", line) else virtual).append(name.group(1))
+    owner = {}
+    for name in virtual:
+        owners = [clock for clock in clocks if name.startswith(clock + "_")]
+        owner[name] = max(owners, key=len) if owners else name
     ports = {}
     for line in text.splitlines():
         if not re.match(r"\s*set_(input|output)_delay\s", line):
@@ -35,7 +49,7 @@ def port_clocks(path):
         if not (clock and names):
             return clocks, None
         for name in names.group(1).split():
-            ports.setdefault(name, set()).add(clock.group(1))
+            ports.setdefault(name, set()).add(owner.get(clock.group(1), clock.group(1)))
     return clocks, ports
 
 
