@@ -23,8 +23,8 @@ endef
 
 include tools/tools.mk
 
-# Release whose layouts the own checks and the hand-off read: 1_1, or 1_0
-RELEASE ?= 1_1
+# Release whose layouts the own checks and the hand-off read: 1_2, 1_1 or 1_0
+RELEASE ?= 1_2
 RELEASE_DIR := $(if $(filter 1_0,$(RELEASE)),,release_$(RELEASE)/)
 FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
 
@@ -35,6 +35,7 @@ FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
 -include flow/start.mk
 -include flow/release.mk
 -include flow/metal.mk
+-include flow/masks.mk
 include scripts/verif.mk
 
 LEVELS := acc_slice acc_drain huia_acc
@@ -51,7 +52,7 @@ RTL_ALL := $(RTL_COMMON) $(RTL_SLICE) $(RTL_DRAIN) $(RTL_TOP)
 
 .PHONY: synth counts equiv bench signoff-ci early signoff vt-share vt-share-final help \
 	$(addprefix synth-,$(LEVELS)) synth-drain5 \
-	$(addprefix equiv-,$(LEVELS)) equiv-placed-acc_slice $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+	$(addprefix equiv-,$(LEVELS)) equiv-placed-acc_slice $(addprefix early-,$(LEVELS))
 
 help:
 	@echo "targets: synth counts vt-share equiv bench signoff-ci early signoff"
@@ -75,6 +76,12 @@ $(eval $(call content_stamp,synth_huia_acc,$(RTL_ALL) constraints/huia_acc_func.
 $(SYNTH_DIR)/huia_acc/synth.v: $(call stamp,synth_huia_acc)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) huia_acc $(SYNTH_DIR)/huia_acc 4 2>&1 | tee $(SYNTH_DIR)/huia_acc.log
+
+# Drain of release 1.2, the reference of its patched layout
+$(eval $(call content_stamp,synth_1_2_acc_drain,$(RTL_COMMON) $(RTL_DRAIN) constraints/acc_drain_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_1_2)/acc_drain/synth.v: $(call stamp,synth_1_2_acc_drain)
+	mkdir -p $(SYNTH_1_2)
+	$(SYNTH_RUN) acc_drain $(SYNTH_1_2)/acc_drain 4 2>&1 | tee $(SYNTH_1_2)/acc_drain.log
 
 # The layout flow names the netlists by their full paths
 $(abspath $(SYNTH_DIR))/%/synth.v: $(SYNTH_DIR)/%/synth.v ;
@@ -125,7 +132,7 @@ equiv-placed-acc_slice: $(SYNTH_DIR)/placed/acc_slice.v $(SYNTH_DIR)/acc_slice/s
 
 # Testbench runs in the simulator
 BENCH_TESTS := workload latency reset_core reset_fabric reset_both backpressure band_switch \
-	end_slices registers collisions random read_clear
+	end_slices registers collisions random read_clear saturation
 BENCH_DIR := build/synth/bench
 
 BENCH_FILES := tb/huia_tb_pkg.sv tb/huia_acc_tb.sv tb/bank_wait_monitor.sv
@@ -139,46 +146,33 @@ bench: $(RTL_ALL) $(BENCH_FILES)
 		tail -n 1 $(BENCH_DIR)/$$test.log | grep -qx "BENCH PASS"; \
 	done
 
+# Configurations of release 1.2 at each level; its slice is release 1.1's
+CONFIGS_1_2 := acc_slice_1_1 acc_drain_1_2 huia_acc_1_2
+
 # Sign-off checks that CI runs
 signoff-ci:
-	for level in $(LEVELS); do \
-		echo "signoff-ci: $$level"; \
-		$(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/$$level; \
+	for config in $(CONFIGS_1_2); do \
+		echo "signoff-ci: $$config"; \
+		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/$$config; \
 	done
 
 # Constraints of every level on its synthesized netlist
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
+	$(SIGNOFF) run signoff/$(filter $*_%,$(CONFIGS_1_2)).toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
 
-# Whole sign-off from a clean checkout: release 1.0 at every level to GDS, one sign-off run at a time,
-# partitions first, then release 1.1 from 1.0's databases with its hand-off views, then the project's
-# own checks on release 1.1. Use make -k to see every failure.
+# Whole sign-off from a clean checkout: release 1.1 rebuilt from its own commit (release 1.0 first,
+# one sign-off run at a time), then release 1.2 from 1.1's databases with its hand-off views, then the
+# project's own checks on release 1.2. Use make -k to see every failure.
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
 	vt-share-final $(addprefix check-floorplan-,$(LEVELS)) $(addprefix spare-check-,$(LEVELS)) test-spare-check \
-	test-handoff-checks test-top-scripts
+	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-handoff-checks test-top-scripts
 
 signoff:
-	$(MAKE) --no-print-directory signoff-huia_acc
-	$(MAKE) --no-print-directory signoff-1_1
+	$(MAKE) --no-print-directory start-1_1
+	$(MAKE) --no-print-directory signoff-1_2
 	$(MAKE) --no-print-directory $(OWN_CHECKS) view-check test-view-check
-
-# A partition's views come after its sign-off run, whose parasitics they read
-signoff-acc_slice: eco-acc_slice
-	$(SIGNOFF) run signoff/acc_slice.toml -j $(THREADS) --out build/signoff/acc_slice
-	$(MAKE) --no-print-directory abstract-acc_slice
-
-signoff-acc_drain: eco-acc_drain
-	$(SIGNOFF) run signoff/acc_drain.toml -j $(THREADS) --out build/signoff/acc_drain
-	$(MAKE) --no-print-directory abstract-acc_drain
-
-# The ECO stage repairs only where the routed top fails, and the committed bump points must match its grid
-signoff-huia_acc: signoff-acc_slice signoff-acc_drain
-	$(MAKE) --no-print-directory top-layout
-	$(MAKE) --no-print-directory top-eco
-	$(MAKE) --no-print-directory bump-sources-check
-	$(SIGNOFF) run signoff/huia_acc.toml -j $(THREADS) --out build/signoff/huia_acc
 
 # SLVT share of the final netlists
 vt-share-final:

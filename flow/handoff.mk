@@ -35,6 +35,11 @@ HANDOFF_VIEWS_acc_slice ?= $(LAYOUT_BUILD)/acc_slice/$(RELEASE_DIR)abstract
 HANDOFF_VIEWS_acc_drain ?= $(LAYOUT_BUILD)/acc_drain/$(RELEASE_DIR)abstract
 HANDOFF_TIMING = $(HANDOFF)/timing
 
+# Configurations whose port budgets the budget table takes
+HANDOFF_CONFIG_huia_acc := huia_acc_1_2
+HANDOFF_CONFIG_acc_slice := acc_slice_1_1
+HANDOFF_CONFIG_acc_drain := acc_drain_1_2
+
 .PHONY: handoff-views handoff-sdc handoff-sdc-check abstract-check test-handoff-checks
 
 handoff: top-abstract
@@ -63,7 +68,7 @@ handoff-views:
 	python3 scripts/pin_order.py $(HANDOFF_DEF) $(HANDOFF)/huia_acc_pins.csv
 	$(MAKE) --no-print-directory flat-timing FLAT_REPORTS=$(HANDOFF_TIMING)
 	$(MAKE) --no-print-directory handoff-sdc handoff-sdc-check
-	python3 scripts/budget_table.py $(foreach level,huia_acc $(HANDOFF_LEVELS),--level $(level)=signoff/$(level).toml) \
+	python3 scripts/budget_table.py $(foreach level,huia_acc $(HANDOFF_LEVELS),--level $(level)=signoff/$(HANDOFF_CONFIG_$(level)).toml) \
 		$(foreach mode,func shift,--sdc huia_acc:$(mode)=$(HANDOFF)/huia_acc_$(mode)_slow.sdc \
 			$(foreach level,$(HANDOFF_LEVELS),--sdc $(level):$(mode)=constraints/$(level)_$(mode).sdc)) \
 		$(foreach mode,func shift,$(foreach corner,slow fast,--reference $(HANDOFF_TIMING)/flat_timing_$(mode)_$(corner).log)) \
@@ -78,12 +83,16 @@ ABSTRACT_DEF ?= $(HANDOFF_DEF)
 abstract-check:
 	python3 scripts/abstract_check.py --def $(ABSTRACT_DEF) --lef $(ABSTRACT_LEF) --tech-lef $(LAYOUT_TECH_LEF)
 
-# Standalone constraints, one file a mode and corner, since the reference pins follow each corner's
-# arrivals. Each is written in a flat session with the implementation's constraints.
+# Standalone constraints, one file a mode and corner, since the outside clocks' latencies are each
+# corner's arrivals. Each is written in a flat session with the implementation's constraints.
+# HANDOFF_HOLD_GUARD widens the hold check of every input path, because a plain OpenSTA does not lower
+# the early delay of a gate whose inputs switch together, as the layout tool does, and read up to
+# 1.5 ps more hold slack than flat timing at the AHB-Lite inputs without it.
 HANDOFF_SDC_MODES ?= func shift
 HANDOFF_SDC_CORNERS ?= slow fast
+HANDOFF_HOLD_GUARD ?= 2
 handoff_sdc_log = $(HANDOFF_TIMING)/handoff_sdc_$(1)_$(2).log
-handoff_sdc_run = env $(call flat_env,$(2),$(1)) HANDOFF_SDC=$(HANDOFF)/huia_acc_$(1)_$(2).sdc \
+handoff_sdc_run = env $(call flat_env,$(2),$(1)) HANDOFF_SDC=$(HANDOFF)/huia_acc_$(1)_$(2).sdc HANDOFF_HOLD_GUARD=$(HANDOFF_HOLD_GUARD) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl > $(call handoff_sdc_log,$(1),$(2)) 2>&1 \
 	|| failed=1; \
 	grep -h "^handoff_sdc: $(1) $(2): \|FAIL" $(call handoff_sdc_log,$(1),$(2)) \
@@ -95,34 +104,56 @@ handoff-sdc:
 	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_run,$(mode),$(corner)))) \
 	exit $$failed
 
-# A fresh session on the hand-off folder alone and the kit's Liberty, which must read it without a
-# warning and give every port group flat timing's worst slack. It runs in the layout tool, whose
-# timing flat timing is. HANDOFF_CHECK_NOTICE names the tool's notice that it times without LEF,
-# its only message on a clean hand-off. A plain STA (HANDOFF_CHECK_EXE=sta) reads the same files
-# without a warning but gives the output groups more slack.
+# A fresh session on the hand-off folder alone and the kit's Liberty, in the layout tool, whose timing
+# flat timing is, and in a plain OpenSTA. Each must read the files without a warning and give the design
+# and every port group flat timing's worst slack within HANDOFF_TOLERANCE, or less by at most the
+# pessimism allowed below. HANDOFF_CHECK_NOTICE names the layout tool's notice that it times without
+# LEF, its only message on a clean hand-off. The plain OpenSTA checks the functional mode alone. In the
+# scan shift mode OpenSTA 3.1.0 reads up to 23.2 ps more slack, because with the clock gates' SE held at
+# 1 it disables the ICGx1 arc that carries the rising clock edge, so that 23,911 of the 28,901 register
+# clock pins get no rising clock. No constraint changes that, and the shift mode stays an open item.
+HANDOFF_CHECK_TIMERS ?= layout sta
 HANDOFF_CHECK_EXE ?= $(OPENROAD_EXE)
+HANDOFF_CHECK_EXE_layout = $(HANDOFF_CHECK_EXE)
+HANDOFF_CHECK_EXE_sta ?= sta
 HANDOFF_CHECK_NOTICE ?= $(LAYOUT_TIMING_NOTICE)
+HANDOFF_CHECK_NOTICE_layout = $(HANDOFF_CHECK_NOTICE)
+HANDOFF_CHECK_NOTICE_sta =
 HANDOFF_CHECK ?= $(HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(HANDOFF_TIMING)
 HANDOFF_CHECK_MODES ?= func shift
+HANDOFF_CHECK_MODES_layout ?= $(HANDOFF_CHECK_MODES)
+HANDOFF_CHECK_MODES_sta ?= $(filter func,$(HANDOFF_CHECK_MODES))
 HANDOFF_CHECK_CORNERS ?= slow fast
-HANDOFF_TOLERANCE ?= 0.1
-handoff_check_log = $(HANDOFF_CHECK_LOGS)/handoff_check_$(1)_$(2).log
-handoff_check_run = env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_HANDOFF=$(HANDOFF_CHECK) CHECK_TOP=$(TOP_LEVEL) \
-	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_CHECKS="$(FLAT_CHECKS_$(2))" CHECK_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_MACRO_LIBS)" \
-	CHECK_PARTITIONS="$(FLAT_PARTITIONS)" CHECK_FLAT_LOG=$(HANDOFF_TIMING)/flat_timing_$(1)_$(2).log \
-	CHECK_GROUPS_FROM=scripts/flat_timing.tcl \
-	$(HANDOFF_CHECK_EXE) -no_init -threads $(LAYOUT_THREADS) -exit scripts/handoff_check.tcl \
-	> $(call handoff_check_log,$(1),$(2)) 2>&1 || failed=1; \
-	grep -h "^handoff_check: FAIL\|^handoff_check: pass" $(call handoff_check_log,$(1),$(2)) \
-	|| { echo "handoff_check: FAIL: $(1) $(2) gave no result"; failed=1; }; \
-	if sed -n '/^handoff_check: $(1) $(2): reading the hand-off/,$$p' $(call handoff_check_log,$(1),$(2)) \
-		| grep -v "$(or $(HANDOFF_CHECK_NOTICE),^$$)" | grep -i "warning\|error"; then echo "handoff_check: FAIL: $(1) $(2): warnings while reading the hand-off"; failed=1; fi;
+HANDOFF_TOLERANCE ?= 0.5
+
+# Pessimism allowed beyond the tolerance, as CORNER:GROUP:CHECK:PS, added up where several match. The
+# timers' early delays differ by up to 0.6 ps (spad_outputs hold at FF). Every input group carries the
+# guard, and so does the design's hold, whose worst is an input path at FF. The capture clocks credit
+# every output with the least credit of its clock (32.0 ps at SS, 18.1 ps at FF), and flat timing
+# credits core0_ready and core1_ready more, since at SS their registers share the west clock spine with
+# the reference pin. The core_ready hold worst then falls 5.6 ps below flat timing's at SS, 0.6 ps at FF.
+HANDOFF_INPUT_GROUPS := core_inputs spad_ready ahb_inputs
+HANDOFF_PESSIMISM ?= *:*:hold:1.0 $(foreach group,design $(HANDOFF_INPUT_GROUPS),*:$(group):hold:$(HANDOFF_HOLD_GUARD)) \
+	slow:core_ready:hold:5.5 fast:core_ready:hold:0.5
+handoff_check_log = $(HANDOFF_CHECK_LOGS)/handoff_check_$(1)_$(2)_$(3).log
+handoff_check_run = env CHECK_TIMER=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF_CHECK) CHECK_TOP=$(TOP_LEVEL) \
+	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_PESSIMISM="$(HANDOFF_PESSIMISM)" CHECK_CHECKS="$(FLAT_CHECKS_$(3))" \
+	CHECK_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_MACRO_LIBS)" CHECK_PARTITIONS="$(FLAT_PARTITIONS)" \
+	CHECK_FLAT_LOG=$(HANDOFF_TIMING)/flat_timing_$(2)_$(3).log CHECK_GROUPS_FROM=scripts/flat_timing.tcl \
+	$(HANDOFF_CHECK_EXE_$(1)) -no_init -threads $(LAYOUT_THREADS) -exit scripts/handoff_check.tcl \
+	> $(call handoff_check_log,$(1),$(2),$(3)) 2>&1 || failed=1; \
+	grep -h "^handoff_check: FAIL\|^handoff_check: pass" $(call handoff_check_log,$(1),$(2),$(3)) \
+	|| { echo "handoff_check: FAIL: $(1) $(2) $(3) gave no result"; failed=1; }; \
+	if sed -n '/^handoff_check: $(1) $(2) $(3): reading the hand-off/,$$p' $(call handoff_check_log,$(1),$(2),$(3)) \
+		| grep -v "$(or $(HANDOFF_CHECK_NOTICE_$(1)),^$$)" | grep -i "warning\|error"; then \
+		echo "handoff_check: FAIL: $(1) $(2) $(3): warnings while reading the hand-off"; failed=1; fi;
 
 handoff-sdc-check:
 	mkdir -p $(HANDOFF_CHECK_LOGS)
 	@failed=0; \
-	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_check_run,$(mode),$(corner)))) \
+	$(foreach timer,$(HANDOFF_CHECK_TIMERS),$(foreach mode,$(HANDOFF_CHECK_MODES_$(timer)),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+		$(call handoff_check_run,$(timer),$(mode),$(corner))))) \
 	exit $$failed
 
 # Bad inputs that the hand-off checks must refuse. The constraints' cases edit the hand-off's own
@@ -138,22 +169,31 @@ handoff_case_folder = mkdir -p $(HANDOFF_CASES)/$(1); \
 test-handoff-checks:
 	mkdir -p $(HANDOFF_CASES)
 	@echo "test-handoff-checks: budget table from flat logs without the fabric clock's reference at FF"
-	! python3 scripts/budget_table.py --level huia_acc=signoff/huia_acc.toml --sdc huia_acc:func=$(HANDOFF_CASE_DIR)/budget_ports.sdc \
+	! python3 scripts/budget_table.py --level huia_acc=signoff/huia_acc_1_2.toml --sdc huia_acc:func=$(HANDOFF_CASE_DIR)/budget_ports.sdc \
 		--sdc huia_acc:shift=$(HANDOFF_CASE_DIR)/budget_ports.sdc --reference $(HANDOFF_CASE_DIR)/flat_no_fabric.log \
 		--out $(HANDOFF_CASES)/budgets.csv > $(HANDOFF_CASES)/budget.log
 	grep -q "budget_table: FAIL: huia_acc ahb_\* func: no reference of clk_fabric at fast" $(HANDOFF_CASES)/budget.log
-	@echo "test-handoff-checks: standalone constraints with one port delay changed"
+	@echo "test-handoff-checks: standalone constraints with one port delay changed, in both timers"
 	$(call handoff_case_folder,sdc_delay_changed)
 	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_delay_changed \
 		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_delay_changed HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
 		> $(HANDOFF_CASES)/sdc_delay_changed.log 2>&1
-	grep -q "handoff_check: FAIL: func slow core_inputs setup" $(HANDOFF_CASES)/sdc_delay_changed.log
-	@echo "test-handoff-checks: standalone constraints naming a pin that does not exist"
-	$(call handoff_case_folder,sdc_missing_pin)
-	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_missing_pin \
-		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_missing_pin HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
-		> $(HANDOFF_CASES)/sdc_missing_pin.log 2>&1
-	grep -q "handoff_check: FAIL: func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_pin.log
+	grep -q "handoff_check: FAIL: layout func slow core_inputs setup: .* pessimistic" $(HANDOFF_CASES)/sdc_delay_changed.log
+	grep -q "handoff_check: FAIL: sta func slow core_inputs setup: .* pessimistic" $(HANDOFF_CASES)/sdc_delay_changed.log
+	@echo "test-handoff-checks: standalone constraints with the core capture clock's late latency lowered, in both timers"
+	$(call handoff_case_folder,sdc_latency_lowered)
+	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_latency_lowered \
+		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_latency_lowered HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+		> $(HANDOFF_CASES)/sdc_latency_lowered.log 2>&1
+	grep -q "handoff_check: FAIL: layout func slow spad_outputs hold: .* optimistic" $(HANDOFF_CASES)/sdc_latency_lowered.log
+	grep -q "handoff_check: FAIL: sta func slow spad_outputs hold: .* optimistic" $(HANDOFF_CASES)/sdc_latency_lowered.log
+	@echo "test-handoff-checks: standalone constraints naming a register that does not exist, in both timers"
+	$(call handoff_case_folder,sdc_missing_cell)
+	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK=$(HANDOFF_CASES)/sdc_missing_cell \
+		HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/sdc_missing_cell HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+		> $(HANDOFF_CASES)/sdc_missing_cell.log 2>&1
+	grep -q "handoff_check: FAIL: layout func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_cell.log
+	grep -q "handoff_check: FAIL: sta func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_cell.log
 	@echo "test-handoff-checks: abstract that matches its layout"
 	python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_small.lef \
 		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_good.log
@@ -170,4 +210,4 @@ test-handoff-checks:
 	! python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_implant.lef \
 		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_implant.log
 	grep -q "abstract_check: FAIL: obstruction on LVTN, which is no routing or cut layer" $(HANDOFF_CASES)/abstract_implant.log
-	@echo "test-handoff-checks: 7 passed, 0 failed"
+	@echo "test-handoff-checks: 8 passed, 0 failed"

@@ -31,6 +31,7 @@ SPARE_GDS_acc_drain :=
 SPARE_GDS_huia_acc := $(foreach level,acc_slice acc_drain,$(call SPARE_RELEASE,$(level))/final.gds)
 
 SPARE_CHECK_DIR := build/spare/checks
+SPARE_CHECK_LAYOUT = $(LAYOUT_BUILD)/$(1)/$(patsubst %/,%,$(or $(RELEASE_DIR),release_1_1/))
 SPARE_PICTURE_WIDTH_acc_slice := 800
 SPARE_PICTURE_WIDTH_acc_drain := 800
 SPARE_PICTURE_WIDTH_huia_acc := 1600
@@ -78,11 +79,12 @@ spare-picture-$(1): $(call SPARE_RELEASE,$(1))/final.def
 	python3 scripts/spare_picture.py --def $(call SPARE_RELEASE,$(1))/final.def $(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) \
 		--width $(SPARE_PICTURE_WIDTH_$(1)) --out $(call SPARE_RELEASE,$(1))/spares.png
 
-# Clusters, ties, reach and area of the release against 1.0
-spare-check-$(1): $(call SPARE_RELEASE,$(1))/final.def
-	python3 scripts/spare_check.py --def $(call SPARE_RELEASE,$(1))/final.def --start $(LAYOUT_BUILD)/$(1)/final.def \
+# Clusters, ties, reach and area of the release's layout against 1.0, with the spares that a fix uses
+spare-check-$(1):
+	python3 scripts/spare_check.py --def $(call SPARE_CHECK_LAYOUT,$(1))/final.def --start $(LAYOUT_BUILD)/$(1)/final.def \
 		$(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) --distance $(SPARE_DISTANCE_$(1)) \
-		$(addprefix --max-utilization ,$(SPARE_UTILIZATION_$(1)))
+		$(addprefix --max-utilization ,$(SPARE_UTILIZATION_$(1))) \
+		$(if $(wildcard $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt),--used $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt)
 endef
 
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_level,$(level))))

@@ -31,6 +31,22 @@ acc_drain_1_1,setup_slack_ns,0.031254
 acc_drain_1_1,synth_cells,18730
 acc_drain_1_1,timed_endpoints,22204
 acc_drain_1_1,wire_length_um,172434
+acc_drain_1_2,bench_border_latency_cycles,6
+acc_drain_1_2,bench_psum_beats_per_cycle,4
+acc_drain_1_2,bench_release_latency_cycles,24
+acc_drain_1_2,bench_results_per_cycle,4
+acc_drain_1_2,cell_area_um2,4107.96
+acc_drain_1_2,core_area_um2,8681.63
+acc_drain_1_2,die_area_um2,9088.82
+acc_drain_1_2,excepted_endpoints,0
+acc_drain_1_2,exceptions,4
+acc_drain_1_2,hold_slack_ns,0.010035
+acc_drain_1_2,period_ns,0.937
+acc_drain_1_2,power_mw,14.6661
+acc_drain_1_2,setup_slack_ns,0.031254
+acc_drain_1_2,synth_cells,18700
+acc_drain_1_2,timed_endpoints,22204
+acc_drain_1_2,wire_length_um,172667
 acc_slice,bench_border_latency_cycles,6
 acc_slice,bench_psum_beats_per_cycle,4
 acc_slice,bench_release_latency_cycles,24
@@ -97,3 +113,20 @@ huia_acc_1_1,setup_slack_ns,0.063748
 huia_acc_1_1,synth_cells,3605
 huia_acc_1_1,timed_endpoints,9662
 huia_acc_1_1,wire_length_um,280040
+huia_acc_1_2,bench_border_latency_cycles,6
+huia_acc_1_2,bench_psum_beats_per_cycle,4
+huia_acc_1_2,bench_release_latency_cycles,24
+huia_acc_1_2,bench_results_per_cycle,4
+huia_acc_1_2,cell_area_um2,1883.59
+huia_acc_1_2,core_area_um2,73962.1
+huia_acc_1_2,die_area_um2,75658
+huia_acc_1_2,excepted_endpoints,368
+huia_acc_1_2,exceptions,22
+huia_acc_1_2,hold_slack_ns,0.004931
+huia_acc_1_2,max_delays_ns,16.813
+huia_acc_1_2,period_ns,0.937
+huia_acc_1_2,power_mw,329.158
+huia_acc_1_2,setup_slack_ns,0.063755
+huia_acc_1_2,synth_cells,3605
+huia_acc_1_2,timed_endpoints,9662
+huia_acc_1_2,wire_length_um,280040

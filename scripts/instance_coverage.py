@@ -121,7 +121,7 @@ def parse_points(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--config", default="signoff/huia_acc.toml")
+    parser.add_argument("--config", default="signoff/huia_acc_1_2.toml")
     parser.add_argument("--exclusions", default="tests/coverage_exclusions.toml")
     parser.add_argument("--proofs", default="proofs/coverage/slice_tie_off.sby")
     parser.add_argument("--out", default="build/coverage")

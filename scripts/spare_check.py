@@ -260,10 +260,18 @@ def check(args):
             result.fail(f"tie net {net} has {len(drivers)} drivers")
         for inst, pin in others:
             result.fail(f"tie net {net} also reaches {inst} pin {pin}")
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+        unknown = sorted(used - spare_names)
+        if unknown:
+            raise CheckError(f"the list of spares in use names cells that are no spares: {', '.join(unknown[:5])}")
+        result.note(f"{len(used)} spares in use by a fix, left out of the tie checks: {' '.join(sorted(used))}")
     inputs = 0
     for name in sorted(spare_names):
         master = layout["components"][name][0]
-        if TIE.match(master):
+        if TIE.match(master) or name in used:
             continue
         for pin, info in sorted(masters[master]["pins"].items()):
             if info["use"] in ("POWER", "GROUND"):
@@ -344,6 +352,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--distance", type=float, required=True, help="reach of a cluster in um")
     parser.add_argument("--max-utilization", type=float)
+    parser.add_argument("--used", help="file of the spares that a fix has put into use, one a line")
     args = parser.parse_args()
     try:
         result = check(args)

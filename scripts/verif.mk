@@ -48,7 +48,7 @@ scan-shift: $(SCAN_BUILD)/huia_acc.v $(SCAN_BUILD)/acc_slice.v $(SCAN_BUILD)/acc
 		--sim '$(SIM_NETLIST_JOB)' --out $(SCAN_BUILD)/run
 
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlists
-X_CHECK_NETLISTS = $(SYNTH_DIR)/huia_acc/synth.v $(SYNTH_DIR)/acc_slice/synth.v $(SYNTH_DIR)/acc_drain/synth.v
+X_CHECK_NETLISTS = $(SYNTH_DIR)/huia_acc/synth.v $(SYNTH_DIR)/acc_slice/synth.v $(SYNTH_1_2)/acc_drain/synth.v
 X_CHECK_MODELS := tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv
 
 x-check:
@@ -67,3 +67,31 @@ drain-bench:
 		|| { tail -n 20 $(DRAIN_BENCH_DIR)/run.log; exit 1; }
 	grep -h "^\[acc_drain\]\|BENCH" $(DRAIN_BENCH_DIR)/run.log
 	tail -n 1 $(DRAIN_BENCH_DIR)/run.log | grep -qx "BENCH PASS"
+
+# Plant the saturation fault in a copy of the sources and show that the testbench fails on it
+MUTANT_SATURATION_DIR := $(VERIF_BUILD)/mutant_saturation
+MUTANT_SATURATION_TESTS := saturation workload
+MUTANT_SATURATION_PATCH := tests/faults/saturation_minus128.patch
+MUTANT_SATURATION_RUN = $(SIM_RUN) $(RTL_ALL) tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
+	tb/models/icg_cell.sv $(BENCH_FILES) --top huia_acc_tb --seed 1 +seed=1
+
+.PHONY: mutant-saturation
+
+mutant-saturation:
+	rm -rf $(MUTANT_SATURATION_DIR)
+	mkdir -p $(MUTANT_SATURATION_DIR)
+	@echo "mutant-saturation: clean RTL"
+	$(MUTANT_SATURATION_RUN) +test=saturation > $(MUTANT_SATURATION_DIR)/clean_saturation.log 2>&1
+	tail -n 1 $(MUTANT_SATURATION_DIR)/clean_saturation.log | grep -qx "BENCH PASS"
+	cp -r rtl tb tests $(MUTANT_SATURATION_DIR)/
+	cd $(MUTANT_SATURATION_DIR) && patch -p1 < $(abspath $(MUTANT_SATURATION_PATCH))
+	for test in $(MUTANT_SATURATION_TESTS); do \
+		echo "mutant-saturation: $$test with lanes that give -128"; \
+		(cd $(MUTANT_SATURATION_DIR) && $(MUTANT_SATURATION_RUN) +test=$$test) > $(MUTANT_SATURATION_DIR)/$$test.log 2>&1 || true; \
+		tail -n 1 $(MUTANT_SATURATION_DIR)/$$test.log | grep -qx "BENCH FAIL" \
+			|| { echo "mutant-saturation: $$test did not fail"; exit 1; }; \
+		grep -m 1 "holds 0x80" $(MUTANT_SATURATION_DIR)/$$test.log \
+			|| { echo "mutant-saturation: $$test did not report the code 0x80"; exit 1; }; \
+	done
+	grep -h "results differ from the specified ones" $(MUTANT_SATURATION_DIR)/saturation.log
+	@echo "mutant-saturation: caught by both tests"

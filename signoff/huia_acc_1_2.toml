@@ -1,27 +1,28 @@
-# Strip top, release 1.1: the layout of release 1.0 with spare-cell clusters, on the partitions of release 1.1
+# Strip top, release 1.2: release 1.1's layout on the slices of release 1.1 and the drain of release 1.2
 # The bump feed points are generated from the routed grid
 include = ["signoff/huia_acc.limits.toml", "signoff/huia_acc.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/huia_acc/synth.v"
-def = "build/layout/huia_acc/release_1_1/final.def"
-gds = "build/layout/huia_acc/release_1_1/final.gds"
+def = "build/layout/huia_acc/release_1_2/final.def"
+gds = "build/layout/huia_acc/release_1_2/final.gds"
 
-# Hardened partitions of release 1.1, with the views that their layouts write and their own sign-off runs
+# Hardened partitions, with the views that their layouts write and their own sign-off runs: the slice of
+# release 1.1 and the drain of release 1.2
 [[macro]]
 name = "acc_slice"
 lef = "build/layout/acc_slice/release_1_1/abstract/acc_slice.lef"
 gds = "build/layout/acc_slice/release_1_1/final.gds"
-report = "build/signoff_1_1/acc_slice/report.json"
+report = "build/signoff_1_2/acc_slice/report.json"
 lib = { slow = "build/layout/acc_slice/release_1_1/abstract/acc_slice_slow.lib", fast = "build/layout/acc_slice/release_1_1/abstract/acc_slice_fast.lib", typical = "build/layout/acc_slice/release_1_1/abstract/acc_slice_typical.lib" }
 
 [[macro]]
 name = "acc_drain"
-lef = "build/layout/acc_drain/release_1_1/abstract/acc_drain.lef"
-gds = "build/layout/acc_drain/release_1_1/final.gds"
-report = "build/signoff_1_1/acc_drain/report.json"
-lib = { slow = "build/layout/acc_drain/release_1_1/abstract/acc_drain_slow.lib", fast = "build/layout/acc_drain/release_1_1/abstract/acc_drain_fast.lib", typical = "build/layout/acc_drain/release_1_1/abstract/acc_drain_typical.lib" }
+lef = "build/layout/acc_drain/release_1_2/abstract/acc_drain.lef"
+gds = "build/layout/acc_drain/release_1_2/final.gds"
+report = "build/signoff_1_2/acc_drain/report.json"
+lib = { slow = "build/layout/acc_drain/release_1_2/abstract/acc_drain_slow.lib", fast = "build/layout/acc_drain/release_1_2/abstract/acc_drain_fast.lib", typical = "build/layout/acc_drain/release_1_2/abstract/acc_drain_typical.lib" }
 
 # Memories inside the partitions
 [[macro]]
@@ -93,14 +94,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the top's own scan outputs 20 to 22 low and leaves their inputs unread; the layout flow swaps in scan flops and stitches those chains, and chains 0 to 19 pass through to the partitions"
 
-# Release 1.0's routed layout, which the spare-cell stage may change only by its own cells and nets.
-# Adding cells changes the base layers and the fill, so base_layers is not kept.
+# Release 1.1's routed layout, which release 1.2 keeps whole: only the drain inside it changes. The
+# strip stage writes the DEF again from 1.1's database.
 [frozen]
-start = "build/layout/huia_acc/final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_c*_inv_*", "spare_c*_buf_*", "spare_c*_nand2_*", "spare_c*_nor2_*", "spare_c*_aoi21_*", "spare_c*_oai21_*",
-  "spare_c*_aoi22_*", "spare_c*_ao22_*", "spare_c*_xor2_*", "spare_c*_flop_*", "spare_c*_tiehi", "spare_c*_tielo"]
-reason = "the spare-cell stage adds the spare clusters and their tie cells on free sites, ties every spare input, leaves the outputs open and the flops out of the chains, and routes only the tie nets"
+start = "build/layout/huia_acc/release_1_1/final.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 changes the drain alone, in metal; the top's cells, wires and fill stay those of release 1.1"
 
 # Hand-off views as committed, against those that make handoff has just written
 [[rebuilt]]

@@ -1,11 +1,11 @@
-# Drain
+# Drain, release 1.2: release 1.1's layout with symmetric saturation patched on its spare cells in metal alone
 include = "signoff/acc_drain.limits.toml"
 design = "designs/acc_drain.json"
 
 [files]
-synth = "build/synth/acc_drain/synth.v"
-def = "build/layout/acc_drain/final.def"
-gds = "build/layout/acc_drain/final.gds"
+synth = "build/synth_1_2/acc_drain/synth.v"
+def = "build/layout/acc_drain/release_1_2/final.def"
+gds = "build/layout/acc_drain/release_1_2/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -54,3 +54,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties scan_out low and leaves scan_in unread; the layout flow swaps in scan flops and stitches the four chains"
+
+# Lanes that saturate to -128 again, against the symmetric INT8 results of release 1.2
+[[fault]]
+patch = "tests/faults/saturation_minus128.patch"
+fails = "bench"
+
+# Release 1.1's routed layout, which the patch may change only in the wiring of V1 to M5.
+# The patch moves spare inputs from their ties to the lanes' results and the results' loads onto the patch,
+# so the netlist and its logic change.
+[frozen]
+start = "build/layout/acc_drain/release_1_1/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the saturation patch connects 28 spare cells of four clusters in metal alone and routes their nets on M2 and M3; the router joins the branches to the lanes' result wires through vias from M4 and M5 trunks and routed two result nets anew, so V1 to M5 change and V5 to M9 keep release 1.1's shapes"

@@ -1,0 +1,4 @@
+# Layout of a database as DEF
+
+read_db $::env(DEF_DB)
+write_def $::env(DEF_OUT)

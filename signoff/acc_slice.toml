@@ -1,56 +1,0 @@
-# Accumulation slice
-include = "signoff/acc_slice.limits.toml"
-design = "designs/acc_slice.json"
-
-[files]
-synth = "build/synth/acc_slice/synth.v"
-def = "build/layout/acc_slice/final.def"
-gds = "build/layout/acc_slice/final.gds"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# Memory of the other partition, for the top's testbench
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acc_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acc_slice_shift.sdc"]
-
-# Port budgets from the partition budget table
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.515]
-output_ns = [0.0, 0.515]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["west_*", "east_*", "drain_*", "token_*", "slot_free_*", "cfg_*", "rst_core", "scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.562]
-output_ns = [0.0, 0.562]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL ties scan_out low and leaves scan_in unread; the layout flow swaps in scan flops and stitches the four chains"
