@@ -75,9 +75,10 @@ $(call SPARE_RELEASE,$(1))/final.def: $(call SPARE_RESULTS,$(1))/merge.sha256
 spare-$(1): $(call SPARE_RELEASE,$(1))/final.def
 
 # Picture of the clusters among the registers and macros
-spare-picture-$(1): $(call SPARE_RELEASE,$(1))/final.def
-	python3 scripts/spare_picture.py --def $(call SPARE_RELEASE,$(1))/final.def $(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) \
-		--width $(SPARE_PICTURE_WIDTH_$(1)) --out $(call SPARE_RELEASE,$(1))/spares.png
+spare-picture-$(1):
+	python3 scripts/spare_picture.py --def $(call SPARE_CHECK_LAYOUT,$(1))/final.def $(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) \
+		--width $(SPARE_PICTURE_WIDTH_$(1)) --out $(call SPARE_CHECK_LAYOUT,$(1))/spares.png \
+		$(if $(wildcard $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt),--used $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt)
 
 # Clusters, ties, reach and area of the release's layout against 1.0, with the spares that a fix uses
 spare-check-$(1):

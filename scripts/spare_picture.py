@@ -17,6 +17,7 @@ CORE = (52, 56, 68)
 MACRO = (96, 104, 120)
 REGISTER = (70, 150, 230)
 SPARE_CELL = (250, 70, 60)
+USED_CELL = (250, 220, 60)
 
 
 def say(message):
@@ -43,12 +44,17 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--register", default=r"^(SDF|DFF)", help="pattern of the register cells")
+    parser.add_argument("--used", help="file of the spares that a fix has put into use, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         masters, _ = read_lefs(args.lef)
         layout = read_def(args.def_file)
+        used = set()
+        if args.used:
+            with open(args.used) as handle:
+                used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
     except (CheckError, OSError) as error:
         say(f"FAIL: {error}")
         return 1
@@ -101,16 +107,23 @@ def main():
         say(f"FAIL: no spare clusters in {args.def_file}")
         return 1
 
-    # Draw each cluster's cells, a little enlarged so that they show
-    for members in clusters.values():
-        for name in members:
-            master, place = layout["components"][name]
-            width, tall = masters[master]["size"]
-            x, y = place[0] / units, place[1] / units
-            box(x - 0.5, y - 0.5, x + width + 0.5, y + tall + 0.5, SPARE_CELL)
+    # Draw each cluster's cells, a little enlarged so that they show, and the spares in use over them
+    for in_use in (False, True):
+        for members in clusters.values():
+            for name in members:
+                if (name in used) != in_use:
+                    continue
+                master, place = layout["components"][name]
+                width, tall = masters[master]["size"]
+                x, y = place[0] / units, place[1] / units
+                box(x - 0.5, y - 0.5, x + width + 0.5, y + tall + 0.5, USED_CELL if in_use else SPARE_CELL)
+    missing = sorted(used - {name for members in clusters.values() for name in members})
+    if missing:
+        say(f"FAIL: spares in use that the layout lacks: {', '.join(missing[:5])}")
+        return 1
 
     write_png(args.out, image, args.def_file)
-    say(f"{args.out}: {len(clusters)} clusters, {registers} registers, "
+    say(f"{args.out}: {len(clusters)} clusters, {len(used)} spares in use, {registers} registers, "
         f"{args.width} x {height} pixels")
     return 0
 
