@@ -8,8 +8,10 @@ with the case that shows it, the change that followed or the reason for none,
 and the test or run that covers it. DR-01 to DR-13 come from the first
 review, DR-14 to DR-18 from the review of the changes it caused, DR-19 to
 DR-27 were found while the specification was written, DR-28 while the
-protocol was modelled, and DR-54 to DR-59 by reading release 1.0 and its
-hand-off folder as the team that receives the strip.
+protocol was modelled, DR-54 to DR-59 by reading release 1.0 and its
+hand-off folder as the team that receives the strip, DR-60 by reading
+release 1.1 in the same way, and DR-61 to DR-64 are the risks of the
+metal-only fix of release 1.2.
 
 Bench runs are named by their ``+test`` value (``make bench`` runs them all),
 and ``make drain-bench`` runs the drain's own testbench.
@@ -501,9 +503,11 @@ and ``make drain-bench`` runs the drain's own testbench.
        they cannot be read, and the reference can move with the netlist.
      - high
      - The hand-off writes standalone constraints from the resolved session,
-       with the reference pins named and every port delay as a number. A
-       fresh timing session on the hand-off folder alone must load them
-       without a warning and give each port group flat timing's worst slack.
+       with the outside registers as virtual clocks whose latencies are the
+       resolved reference arrivals, and every port delay as a number
+       (DR-60). A fresh session in the layout tool and in a plain OpenSTA
+       must load them without a warning and give each port group flat
+       timing's worst slack.
      - ``make handoff-sdc-check``, ``make test-handoff-checks``, run
        ``release_1_1``
    * - DR-56
@@ -545,3 +549,64 @@ and ``make drain-bench`` runs the drain's own testbench.
        and only the tie nets routed (``doc/plan.rst``, Spare cells). The
        sign-off's ``frozen`` check holds each level to its 1.0 layout.
      - sign-off ``frozen``, ``make spare-check``, run ``release_1_1``
+   * - DR-60
+     - The standalone constraints of release 1.1 gave each output delay a
+       ``-reference_pin``. A plain OpenSTA 3.1.0 takes such a pin at its
+       late arrival with no reconvergence credit, and read the
+       ``core_ready`` and ``spad_*`` output groups with up to 54.6 ps more
+       slack than flat timing at SS (``core0_ready``: 672.0 ps late against
+       585.2 ps early and 55.0 ps of credit). An integrator's timer that
+       reads them the same way passes paths that fail.
+     - high
+     - Each real clock gets two virtual clocks, ``CLOCK_launch`` for the
+       inputs and ``CLOCK_capture`` for the outputs, whose early and late
+       source latencies are the reference register's arrivals, the capture
+       clock's narrowed by the least reconvergence credit of any output path
+       of that clock, as the file states. ``make handoff-sdc-check`` times
+       the hand-off in both timers and fails on any group that reads more
+       slack than flat timing or less by more than the stated allowance.
+       The plain OpenSTA checks the functional mode only, because with the
+       clock gates' SE held at 1 it passes no rising edge through
+       ``ICGx1_ASAP7_75t_R`` in scan shift (``doc/release.rst``, open items).
+     - ``make handoff-sdc-check``, ``make test-handoff-checks``, run
+       ``release_1_2``
+   * - DR-61
+     - The saturation patch adds up to four gate levels and a spare cluster's
+       wire in front of bit 0 of every lane's result, whose loads are the
+       packer's 36 registers.
+     - medium
+     - The clusters nearest each lane's result drivers are used (4.3 to
+       16.9 um away). The stage times every lane through the patch's
+       output: setup at least 98.7 ps and hold at least 57.9 ps, and the
+       drain's sign-off slack is that of release 1.1.
+     - ``make metal-eco`` log, sign-off ``slack``, run ``release_1_2``
+   * - DR-62
+     - A metal-only fix must keep every base layer, or new base masks are
+       needed, and should keep as many metal masks as it can.
+     - high
+     - The stage moves, adds, removes and resizes no cell and leaves the
+       fill. The sign-off's ``frozen`` check keeps ``base_layers`` and V5 to
+       M9, and ``make mask-report-1_2`` compares every GDS layer with
+       release 1.1's. M2 to M5 and V1 to V4 change, because the router joins
+       each branch at the nearest point of the old result wire, often an M4
+       or M5 trunk, and routed two result nets anew on M2 and M3.
+     - sign-off ``frozen``, ``make mask-report-1_2``, ``make
+       test-mask-changes``, run ``release_1_2``
+   * - DR-63
+     - Moving spare inputs off their ties leaves four clusters' tie cells
+       with fewer loads, and a tie net could be left with no load or be
+       routed onto a functional input.
+     - low
+     - Each used cluster's tie nets keep the inputs of its unused spares and
+       the patch's inputs that stay high (AOI22 A2 and B2, AOI21 A2, AO22
+       B2). ``make spare-check-acc_drain`` checks every tie net and every
+       free spare, and names the 28 spares in use.
+     - ``make spare-check-acc_drain``, run ``release_1_2``
+   * - DR-64
+     - Release 1.1's drain configurations, kept beside 1.2's RTL, would judge
+       1.1's layout against the changed lanes and testbench.
+     - medium
+     - The configurations of releases 1.0 and 1.1 stay in their commits.
+       ``make signoff`` unpacks release 1.1's commit into the build folder
+       and runs them there, from 1.1's own RTL, scripts and records.
+     - sign-off ``record`` of the 1.1 runs, run ``release_1_2``

@@ -18,8 +18,10 @@ whole flow of both levels first if needed. The views are collected in
 constraints, the pin order and the budget table) are also committed in
 ``views/``, where you can see what changed from one release to the next, and
 the strip's sign-off compares each rebuild with them. The figures below are
-those of release 1.1, commit ``81dc247`` (run ``release_1_1``), unless a run
-is named.
+those of release 1.2, commit ``48de252`` (run ``release_1_2``), unless a run
+is named. Release 1.2 changes the drain's saturation in metal alone, so its
+outline, pins, abstract and clock arrivals are release 1.1's, and only the
+timing views moved (``doc/release.rst``, What changed in the hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +65,9 @@ is named.
    * - Constraints
      - ``huia_acc_func_slow.sdc``, ``huia_acc_func_fast.sdc``,
        ``huia_acc_shift_slow.sdc``, ``huia_acc_shift_fast.sdc``
-     - standalone constraints of each mode at SS and FF, in ps and fF: see
-       Constraints below
+     - standalone constraints of each mode at SS and FF, in ps and fF, with
+       the registers outside the strip as virtual clocks: see Constraints
+       below
    * - Pin order
      - ``huia_acc_pins.csv``
      - every signal pin with its edge, layer and position, checked against
@@ -91,35 +94,101 @@ The constraints in the hand-off need nothing but a timing tool. They are
 written from the implementation's constraints in a flat session on the
 routed netlists and the sign-off's parasitics (``scripts/handoff_sdc.tcl``),
 with every object named and every port delay a number. They hold the clocks,
-the on-chip variation, case analysis, drivers and loads, the port delays, the
-exceptions with their reasons as comments, propagated clocks and the extra
-10% derate of the memory models that flat timing applies.
+the on-chip variation, case analysis, drivers and loads, the port delays,
+the exceptions with their reasons as comments, propagated clocks for the
+strip's own two clocks and the extra 10% derate of the memory models that
+flat timing applies.
 
-A port delay counts from the register clock pin nearest the mean arrival of
-its clock, and that pin is chosen at each corner, so every mode has one file
-at SS and one at FF. Use the file of the corner that you time. No file is
-written for TT.
+Every port delay counts from a virtual clock that stands for the registers
+outside the strip, one that launches the inputs and one that captures the
+outputs for each clock. Their source latencies come from the arrival of the
+clock at the top register nearest its mean arrival, the reference of the
+port budgets. That register and its arrival are taken at each corner, so
+every mode has one file at SS and one at FF. Use the file of the corner that
+you time. No file is written for TT. The latencies of run ``release_1_2``:
+
+======================  ===========================  ===============  ===============
+Virtual clock           Port delays                  Early SS / FF    Late SS / FF
+======================  ===========================  ===============  ===============
+``clk_core_launch``     core, scratchpad and scan    585.23 / 336.29  671.92 / 383.37
+                        inputs on the core clock
+``clk_core_capture``    outputs on the core clock    617.26 / 354.39  639.89 / 365.27
+``clk_fabric_launch``   AHB-Lite inputs,             110.03 / 56.64   127.68 / 65.47
+                        ``scan_in[22]``
+``clk_fabric_capture``  AHB-Lite outputs,            118.36 / 60.64   119.35 / 61.47
+                        ``scan_out[22]``
+======================  ===========================  ===============  ===============
+
+The launch clocks take the reference arrival as it is, early and late. Flat
+timing credits an output path with the clock reconvergence pessimism of the
+clock path that its register shares with the reference register, and an
+input path with none. A virtual clock has no clock path to credit, so each
+capture clock has the least credit of any output path of its clock added to
+its early latency and taken off its late one: 32.0 ps at SS (the clock path
+up to ``clock_spine_hub``, where the east spine branches off) and 18.1 ps at
+FF for the core clock, and 8.3 ps and 4.0 ps for the fabric clock. Flat
+timing credits ``core0_ready`` and ``core1_ready`` more (55.0 ps and 43.2 ps
+at SS), because their registers sit on the west clock spine with the
+reference register, so these two ports read up to 23.0 ps less slack than in
+flat timing. Each file states its arrivals and credits in a comment.
+
+Every input path also takes 2 ps more hold uncertainty than its clock's 8 ps
+(``HANDOFF_HOLD_GUARD`` in ``flow/handoff.mk``). The layout tool lowers the
+early delay of a gate whose inputs switch together (by 5.4 ps at input B2 of
+the AO32 gate in front of ``u_ahb_slave.phase_addr[8]``, for example), and a
+plain OpenSTA does not, so OpenSTA read up to 1.5 ps more hold slack than
+flat timing at the AHB-Lite inputs at SS without the guard.
 
 ``make handoff-sdc-check`` reads the hand-off folder alone (its netlists,
 parasitics and constraints, with the kit's cell and memory Liberty) in a new
-session of the layout tool. It fails on any warning while the hand-off's
-files are read, and wherever the worst slack of the design or of a port
-group differs by more than 0.1 ps from flat timing, in both modes at SS and
-FF. On run ``release_1_1`` all 42 slacks agree exactly.
+session of the layout tool and in one of a plain OpenSTA (3.1.0). It fails on
+any warning while the hand-off's files are read, on a worst slack of the
+design or of a port group more than 0.5 ps above flat timing's, and on one
+more than 0.5 ps below it beyond the pessimism that ``HANDOFF_PESSIMISM``
+allows: the guard at the input groups and at the design's hold, 1.0 ps at
+every hold check for the timers' early delays, and 5.5 ps at SS and 0.5 ps
+at FF at ``core{n}_ready`` hold for the credits above. In the functional
+mode of run ``release_1_2`` (``make handoff``) both timers pass,
+with these differences from flat timing:
 
-Note that a plain OpenSTA (3.1.0) reads the same files without a warning but
-times the output groups differently. In its run of the same check at SS in
-the functional mode (``HANDOFF_CHECK_EXE=sta``), ``core{n}_ready`` and the
-``spad_*`` outputs have 54.6 ps more setup slack and 49 to 54 ps more hold
-slack than flat timing, the ``ahb`` outputs 9.3 ps more, and the input groups
-differ by 0.1 to 1.5 ps. The two tools treat the reference pin of an output
-delay differently. On the setup path to ``core0_ready``, OpenSTA takes the
-reference pin's late arrival (672.0 ps after the edge) with no reconvergence
-credit, while flat timing takes its early arrival (585.2 ps) and
-credits the 55.0 ps of clock path that the pin shares with the launching
-register, so OpenSTA reads 31.6 ps more slack there. If you time the strip
-in a tool of your own, compare one output group with flat timing's report
-(``timing/func_slow_groups.rpt``) before you rely on it.
+==================  =====  ========  ===========  =======  =======  ===========  =======
+Group               Check  Flat SS   Layout tool  OpenSTA  Flat FF  Layout tool  OpenSTA
+==================  =====  ========  ===========  =======  =======  ===========  =======
+design              setup  16.6 ps   0.0          +0.1
+design              hold   38.8 ps   0.0          0.0      5.3 ps   -2.0         -2.1
+core inputs         setup  108.6 ps  0.0          +0.2
+core inputs         hold   67.1 ps   -2.0         -2.2     20.9 ps  -2.0         -1.9
+``core{n}_ready``   setup  151.8 ps  0.0          -0.1
+``core{n}_ready``   hold   158.5 ps  -5.6         -5.5     78.2 ps  -0.6         -0.7
+``spad_ready``      setup  75.1 ps   0.0          +0.2
+``spad_ready``      hold   42.1 ps   -2.0         -2.2     5.3 ps   -2.0         -2.1
+``spad_*`` outputs  setup  129.7 ps  0.0          -0.2
+``spad_*`` outputs  hold   206.3 ps  0.0          -0.5     96.0 ps  0.0          -0.6
+``ahb`` inputs      setup  298.7 ps  0.0          +0.2
+``ahb`` inputs      hold   47.0 ps   -2.0         -0.6     22.2 ps  -2.0         -1.5
+``ahb`` outputs     setup  636.6 ps  0.0          -0.1
+``ahb`` outputs     hold   139.2 ps  0.0          -0.1     62.9 ps  0.0          +0.1
+==================  =====  ========  ===========  =======  =======  ===========  =======
+
+In the scan shift mode the layout tool gives the same differences, and
+``make handoff-sdc-check`` times that mode in the layout tool alone, because
+OpenSTA fails it for a reason that no constraint can change. Run on its own
+(``make handoff-sdc-check HANDOFF_CHECK_TIMERS=sta HANDOFF_CHECK_MODES_sta=shift``,
+run ``release_1_2``), at SS it reads 23.2 ps more hold slack at the core
+inputs, 18.7 ps more setup slack and 5.1 ps more hold slack at the ``spad_*``
+outputs and 1.1 ps more at the design's hold. With the clock gates' SE pin
+held at 1, the falling arc of ``ICGx1_ASAP7_75t_R`` whose condition is
+``ENA + !ENA*SE`` is always on, and OpenSTA then disables the cell's arc
+without a condition, the only one that carries the rising edge. 23,911 of
+the 28,901 register clock pins then get no rising clock, and their paths go
+untimed. Time the scan shift mode in a timer that keeps that arc, and
+compare one group with flat timing's report (``timing/shift_slow_groups.rpt``)
+before you rely on it.
+
+``make test-handoff-checks`` shows the check fail in both timers on a port
+delay 10 ps over its budget, on the late latency of ``clk_core_capture``
+lowered to its early one, and on an exception that names a register the
+netlist does not have.
 
 Abstract
 ========
@@ -174,7 +243,7 @@ them pessimistic. Each view's first line names the guards.
 at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded as the
 constraints say: on the strip's view and flat on the extracted layout of all
 three levels. It compares each port group's worst slack and each port's own
-worst setup and hold slack. On run ``release_1_1`` the view reads less slack
+worst setup and hold slack. On run ``release_1_2`` the view reads less slack
 than flat timing on all 18 group checks and at all 925 timed ports (53 ports,
 the scan and test ports among them, have no path in the functional mode on
 either side):
@@ -220,13 +289,15 @@ its budget in each mode, as the sign-off configurations give them, its clock
 and the arrival of that clock that the budget counts from. A budget is the external delay
 that the group may take: an input arrives at most the maximum after the
 reference and at least the minimum, and an output leaves the maximum for the
-receiver. The strip's references are the register clock pins nearest the mean
-register arrival of each clock, from flat timing. A group takes the clock of
-its ports' delays in the hand-off's constraints, and a group with ports on
-both clocks has a row for each. A partition's reference is its own mean
+receiver. The strip's references are the clock arrivals at the top register
+nearest the mean register arrival of each clock, from flat timing. The
+hand-off's constraints carry them as the latencies of the virtual clocks
+``CLOCK_launch`` and ``CLOCK_capture``, whose mean is the reference (see
+Constraints). A group takes the clock whose virtual clocks its ports' delays
+count from, and a group with ports on both clocks has a row for each. A partition's reference is its own mean
 register arrival after its clock pin, from its timing view. The table fails
 to build where a group's clock has no reference. Flat timing of run
-``release_1_1``:
+``release_1_2``:
 
 ===========  ==========================  =====  ==========  ============  ============  =====================
 Level        Ports                       Mode   Clock       Inputs (ps)   Outputs (ps)  Reference (SS / FF)
@@ -315,7 +386,7 @@ Clocks and resets
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
 clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, runs ``release_1_0`` and ``release_1_1``),
+FF (mean register arrival, ``make clock-report``, runs ``release_1_0``, ``release_1_1`` and ``release_1_2``),
 the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The fabric
 clock reaches only the top's 104 registers, about 120 ps after ``clk_fabric`` at SS
 (108.4 to 135.2 ps) and about 62 ps after it at FF (54.8 to 75.1 ps), by the same
@@ -399,7 +470,7 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
-Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` and ``release_1_1``: 0.77% in a slice
+Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` to ``release_1_2``: 0.77% in a slice
 and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
 solver loads each partition at one node in its middle, and 0.86% by the
 project's own solver with each partition drawing along its supply stripes

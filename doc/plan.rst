@@ -461,13 +461,19 @@ n), a lane computes::
    p = s * zext(m)                                  49-bit signed
    r = p                           if n = 0
        floor((p + 2^(n-1)) / 2^n)  if n > 0         round half up
-   q = min(max(r, -128), 127)
+   q = min(max(r, -127), 127)
    y = 0 if RELU and q < 0, else q                  INT8
 
 Because the magnitude of p is below 2^48, r is exactly 0 for every shift of 49
 or more. A datapath narrower than n+1 bits must force r to 0 in that case,
 since a rounding constant cut to the datapath width would leave -1 for a
 negative p. ``RELU`` is ``CTRL.RELU``.
+
+From release 1.2 the results are symmetric INT8. The code 0x80 (-128) is never
+written, and every r below -127 gives q = -127 (0x81), which ReLU then maps to
+0 like every negative q. In this range the negation of every code is again a
+code, so a layer that reads the results can negate them without an overflow
+case.
 
 Packer
 ------
@@ -1489,6 +1495,110 @@ of cell that serves no function, and every cell figure counts them apart.
 The drain has 0.11 points left under its utilization, room for about six
 more clusters.
 
+Metal-only fix of release 1.2
+-----------------------------
+
+Release 1.2 changes the lanes' saturation to symmetric INT8 (Arithmetic of
+the lanes) in the drain's spare cells alone, so that the base layers of
+release 1.1 stay as they are. In the RTL the change is one line of
+``drain_lane.sv``: the lane gives 0x81 wherever it gave 0x80. On the gates
+this is one term on bit 0 of each lane's result, the net that feeds the
+packer's seven slot registers, its skid register and its output register:
+
+.. code-block:: text
+
+   y0' = y0 | (y[7:1] == 1000000)
+
+Compared register by register with the resynthesized drain, release 1.1's
+routed netlist differs in exactly those 36 registers, bit 0 of each lane's
+byte in the slot, skid and output words (the sign-off's ``equiv`` on the
+unpatched layout, 36 of 5,198 registers), and ``equiv`` proves the patched
+layout equal to the resynthesized netlist. Each lane takes seven spares of
+one cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``NOR2x1``
+     - y6, y5
+     - ``eco_laneN_nor_high``
+   * - ``NOR2x1``
+     - y4, y3
+     - ``eco_laneN_nor_low``
+   * - ``NAND2x1``
+     - both NOR2 outputs
+     - ``eco_laneN_middle``
+   * - ``AOI22x1``
+     - y2 and y1, A2 and B2 left on the tie high
+     - ``eco_laneN_bottom``
+   * - ``INVx1``
+     - y7
+     - ``eco_laneN_sign``
+   * - ``AOI21x1``
+     - ``middle`` and ``sign``, A2 left on the tie high
+     - ``eco_laneN_pattern``
+   * - ``AO22x1``
+     - ``bottom`` and ``pattern``, the old y0 (``eco_laneN_old0``), B2
+       left on the tie high
+     - the lane's bit 0 result net, with its wire and loads
+
+The lane's old driver of bit 0 moves onto ``eco_laneN_old0``, so that the
+result net keeps its wire to the packer and takes the AO22 as its driver.
+The stage (``flow/scripts/metal_eco.tcl``, variant ``metal``) finds the
+result nets from the packer's registers through buffers and inverter pairs,
+picks for each lane the nearest cluster with these cells free, moves the
+spare inputs off their ties, and routes only the touched nets: the new nets
+and the cluster's tie nets on M2 and M3, and the branches of the result
+nets to their new loads. It adds, removes, moves and resizes no cell, and
+the fill stays. It writes the spares in use to ``used_spares.txt``, which
+``make spare-check-acc_drain`` reads.
+
+The router keeps the result nets' wires and joins each branch at the
+nearest point of the old wire, so it drops a via stack from an M4 or M5
+trunk where one passes nearest. It routed two result nets (bit 7 of lanes 0
+and 3) anew on M2 and M3 and moved parts of three bit-0 wires, whose old
+ends touched the moved driver. M1 to M5 and V1 to V4 change for that, and V5
+to M9 keep release 1.1's shapes, which the sign-off's ``frozen`` check
+judges (``layers``). ``make mask-report-1_2`` compares every GDS layer with
+release 1.1's: M1 and every base layer are unchanged.
+
+.. list-table:: The patch by lane (``make metal-eco``, run ``release_1_2``)
+   :header-rows: 1
+
+   * - Lane
+     - Cluster
+     - From the results' centre
+     - Wire added
+     - Setup / hold through the patch
+   * - 0
+     - ``spare_c9``
+     - 9.8 um
+     - 88.1 um
+     - 98.7 / 79.0 ps
+   * - 1
+     - ``spare_c3``
+     - 4.3 um
+     - 50.7 um
+     - 184.0 / 57.9 ps
+   * - 2
+     - ``spare_c2``
+     - 11.4 um
+     - 44.9 um
+     - 174.6 / 71.0 ps
+   * - 3
+     - ``spare_c12``
+     - 16.9 um
+     - 62.7 um
+     - 163.1 / 91.7 ps
+
+The wire added is the net length over the lane's nets, with the old wire
+that the router removed taken off. The setup slack is at SS and the hold
+slack at FF, from the stage's own extraction. After the patch 193 spares
+remain free in the drain's 17 clusters.
+
 Drain lanes
 ===========
 
@@ -1524,3 +1634,13 @@ One change to ``rtl/`` followed the freeze. The drain's two scan chains held
 2,599 flops each against 1,407 in a slice chain, so they set the shift length
 of every pattern. The drain's scan ports were widened to four chains and the
 top's to 23, with no other change to the logic (see `Scan structure`_).
+
+A second change followed for release 1.2, whose specification asks for
+symmetric INT8 results. The drain lane gives 0x81 (-127) wherever it gave
+0x80 (-128), so that the negation of every result is again a result (see
+`Arithmetic of the lanes`_). The change lies in the combinational logic
+after the ``shifted_*`` registers alone. Registers, pipeline, latency and
+ports are as they were, so release 1.1's routed drain takes the change as a
+metal-only fix on its spare cells (see `Metal-only fix of release 1.2`_).
+Release 1.1's own RTL and scripts stay at its commit, from which ``make
+signoff`` rebuilds the start of that fix.

@@ -36,9 +36,125 @@ the release's configuration of every level.
      - SIGNOFF OPEN (``ir``, ``tool:`` rows)
      - spare cells at every level; hand-off views that integration can use
        as delivered, committed in ``views/``
+   * - 1.2
+     - ``48de252``
+     - ``release_1_2``
+     - SIGNOFF PASS (1.1's slice)
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (``ir``, ``tool:`` rows)
+     - symmetric INT8 saturation, patched in metal on the drain's spare
+       cells; standalone constraints on virtual clocks
 
-Release 1.1
+Release 1.2
 ===========
+
+Release 1.2 changes the lanes' saturation to symmetric INT8: a result is
+clamped to [-127, 127] and 0x80 is never written (``doc/plan.rst``,
+Arithmetic of the lanes). The change is one line of ``drain_lane.sv``, made
+in release 1.1's routed drain as a metal-only fix on its spare cells
+(``doc/plan.rst``, Metal-only fix of release 1.2). The slices are release
+1.1's, and the top keeps release 1.1's layout with the patched drain inside
+it. The hand-off's constraints count every port delay from virtual clocks
+(``doc/integration.rst``, Constraints).
+
+Every figure of this section comes from run ``release_1_2``
+(``runs/release_1_2.rst``), in a clean checkout of ``48de252``.
+
+==============  =============================================  ================================
+Level           ``make signoff``                               Release bars (``--release``)
+==============  =============================================  ================================
+acc_slice_1_1   SIGNOFF PASS, 30 passed (1.1's slice, again)   SIGNOFF PASS
+acc_drain_1_2   SIGNOFF PASS, 31 passed                        SIGNOFF PASS
+huia_acc_1_2    SIGNOFF OPEN, 31 passed, open: ir              SIGNOFF FAIL on ir
+==============  =============================================  ================================
+
+The drain is signed off with ``frozen`` (ports, placement, base layers, pins,
+pin order, outline, clock tree, and V5 to M9), ``equiv`` against the
+resynthesized drain, ``rtl`` and the saturation fault all passing, and its
+gate-level simulation runs the directed saturation cases on the routed
+netlist. The strip is not signed off, for the same reason as in 1.1: its
+static drop stays open on two ``tool:`` rows, whose stand-in ``make
+grid-drop`` passes (0.84% and 0.86%). Its ``frozen`` kept every kind and M1
+to M9 of release 1.1's top, ``rebuilt`` passed on 10 of 10 views and
+``levels`` on both partitions. The start's runs of release 1.1 passed
+``record`` at every level, and their final DEFs equal those of run
+``release_1_1``.
+
+Timing is that of 1.1: setup and hold +16.7 / +12.9 ps in the slice, +31.3 /
++10.0 ps in the drain (+9.9 in 1.1) and +63.7 / +4.9 ps at the top, flat
+timing +16.6 ps setup (SS) and +5.3 ps hold (FF). The patch's paths keep at
+least 98.7 ps of setup and 57.9 ps of hold slack. ``make mask-report-1_2``
+lists M2 to M5 and V1 to V4 as changed, in the drain and in the merged
+strip, and every base layer, M1 and V5 to M9 as unchanged.
+
+What changed in the hand-off of 1.2
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change and reason
+   * - ``huia_acc_func_slow.sdc`` and the three others
+     - Every port delay counts from a virtual clock, ``CLOCK_launch`` for
+       the inputs and ``CLOCK_capture`` for the outputs, whose early and late
+       source latencies are the reference register's arrivals, the capture
+       clocks' narrowed by the least reconvergence credit of their outputs.
+       1.1 gave each delay a ``-reference_pin``, which a plain OpenSTA took
+       at its late arrival with no credit, so it read the output groups with
+       up to 54.6 ps more slack than flat timing. ``make handoff-sdc-check``
+       now times the files in the layout tool and in a plain OpenSTA
+       (``doc/integration.rst``, Constraints).
+   * - ``huia_acc_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - Rebuilt on the patched drain. The largest change of any table is
+       +4.08 ps at SS, +1.57 ps at FF and +2.39 ps at TT, on the clock to
+       ``spad_data[255]`` (``make lib-compare``). The drain's own views move
+       by the same amounts on the same arc (``make lib-compare-1_2``), and
+       no arc or pin was added or removed.
+   * - ``huia_acc.lef``, ``huia_acc_pins.csv``, ``budgets.csv``
+     - Unchanged. The patch moves no pin, and the clock arrivals are those
+       of 1.1.
+
+Open items of 1.2
+-----------------
+
+The open items of 1.1 below stay, but for the standalone constraints in
+other tools, which this release replaces with the item on scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``huia_acc_1_2:ir:drop/VDD`` and ``drop/VSS`` (``tool:`` rows)
+     - 3.27% and 3.18% against the top's 2%
+     - As in 1.1. The rows were run again on signoff 1.6d (run
+       ``try_ir_1_6``, on release 1.1's strip), with the same figures.
+   * - Standalone constraints in a plain OpenSTA, scan shift mode
+     - up to 23.2 ps more slack (core inputs hold at SS)
+     - With the clock gates' SE held at 1, OpenSTA 3.1.0 disables the only
+       ``ICGx1_ASAP7_75t_R`` arc that carries the rising edge, so 23,911 of
+       28,901 register clock pins get no rising clock. ``make
+       handoff-sdc-check`` checks OpenSTA in the functional mode only, where
+       it agrees with flat timing.
+   * - Masks kept by the patch
+     - M1 and V5 to M9 unchanged; M2 to M5 and V1 to V4 changed
+     - The router joins each branch at the nearest point of the old result
+       wire, often an M4 or M5 trunk, and routed two result nets anew on M2
+       and M3. Holding M4 and M5 needs branches that join the old wire on M2
+       or M3 only, which the router offers no setting for.
+   * - Strip's Liberty change at ``spad_data[255]``
+     - +4.08 ps at SS on its clock-to-output arc
+     - The cause was not traced. The ``spad_*`` outputs keep 129.7 ps of
+       setup slack at SS in flat timing.
+   * - 1.0 and 1.1 configurations
+     - not in this tree
+     - They judge 1.1's layouts against 1.1's RTL, so ``make signoff`` runs
+       them from 1.1's commit (Rebuilding).
+
 
 Release 1.1 is release 1.0's routed layout of every level with spare-cell
 clusters (``doc/plan.rst``, Spare cells), and a hand-off that integration can
@@ -174,28 +290,42 @@ Open items of 1.1
 Rebuilding
 ==========
 
-Any commit of main from 1.1's on builds both releases. From a clean
-checkout beside which the sign-off finds its locked limits (so that the
-``lock`` check is judged):
+Any commit of main from 1.2's on builds release 1.2. From a clean clone with
+the repository's history (release 1.1 is rebuilt from its own commit),
+placed so that the sign-off finds its locked limits beside it:
 
 .. code-block:: sh
 
-   git checkout 81dc247            # or stay on the newest commit of main
-   make -k signoff THREADS=10      # 1.0 at every level, then 1.1, its hand-off and the own checks
-   make handoff THREADS=10         # the 1.1 views again into build/handoff
-   signoff run signoff/acc_slice_1_1.toml -j 10 --release --out build/release/acc_slice_1_1
-   signoff run signoff/acc_drain_1_1.toml -j 10 --release --out build/release/acc_drain_1_1
-   signoff run signoff/huia_acc_1_1.toml -j 10 --release --out build/release/huia_acc_1_1
+   make -k signoff THREADS=10      # release 1.1 from 81dc247, then 1.2, its hand-off and the own checks
+   make handoff THREADS=10         # the 1.2 views again into build/handoff
+   signoff run signoff/acc_slice_1_1.toml -j 12 --release --out build/release/acc_slice_1_1
+   signoff run signoff/acc_drain_1_2.toml -j 12 --release --out build/release/acc_drain_1_2
+   signoff run signoff/huia_acc_1_2.toml -j 12 --release --out build/release/huia_acc_1_2
 
-The 1.0 sign-off runs of ``make signoff`` go to ``build/signoff/LEVEL``, the
-1.1 runs to ``build/signoff_1_1/LEVEL``, and the own checks and the hand-off
-read 1.1 (``RELEASE=1_0`` points them at 1.0). To rebuild release 1.0 as it
-was delivered, check out ``13d4e27`` and run the commands of
-``runs/release_1_0.rst``. The layout steps are deterministic with their
-thread counts pinned, so a rebuild gives the same figures, which the
-``record`` check compares with ``runs/signoff.csv``. ``make signoff`` took
-91 minutes on 15 cores in run ``release_1_1``: 43 for release 1.0, 41 for release
-1.1 and its hand-off, and 7 for the own checks.
+``make signoff`` first unpacks release 1.1's commit (``git archive
+81dc247``) into ``build/start_1_1`` and runs its own ``make signoff-huia_acc
+signoff-1_1`` there at 10 threads, the count of release 1.1's run. That tree
+builds into this build folder, at the paths its configurations name: release
+1.0 at every level into ``build/layout/LEVEL`` and ``build/signoff/LEVEL``,
+then release 1.1 into ``build/layout/LEVEL/release_1_1`` and
+``build/signoff_1_1/LEVEL``, its hand-off into ``build/handoff``. Its
+sign-off runs read 1.1's own configurations and ``runs/signoff.csv``, whose
+``record`` check then shows that the start is release 1.1. Their ``lock``
+check has nothing to compare there, since the tree lies inside the build
+folder, and release 1.1's own run judged it. None of 1.2's sources takes part
+in the start.
+
+Release 1.2 then follows in this tree: the resynthesized drain
+(``build/synth_1_2``), the patch (``make metal-eco``) and the drain's
+sign-off into ``build/signoff_1_2/acc_drain``, the drain's views, the slice
+of 1.1 signed off again beside 1.2's RTL (``build/signoff_1_2/acc_slice``,
+since its testbench holds the drain's RTL), the strip's GDS with the patched
+drain, the strip's parasitics, the hand-off and the strip's sign-off. The own
+checks read release 1.2 (``RELEASE=1_2``). To rebuild release 1.1 or 1.0 as
+it was delivered, check out its commit and run the commands of
+``runs/release_1_1.rst`` or ``runs/release_1_0.rst``. The layout steps are
+deterministic with their thread counts pinned (10 for the start, 4 for the
+patch), so a rebuild gives the same figures. ``make signoff`` took 121 minutes on 15 cores in run ``release_1_2``, most of it in the start.
 
 Release 1.0
 ===========

@@ -104,3 +104,15 @@ release_1_1,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-26
 release_1_1,acc_drain_1_1,signoff,31.3,0.0,9.9,,0,4108.0,2026-12-26
 release_1_1,huia_acc_1_1,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
 release_1_1,flat,final,16.6,0.0,5.3,,,,2026-12-26
+try_ir_1_6,huia_acc_1_1,ir,,,,,,,2026-12-26
+metal_eco_layer_range,acc_drain,eco,,,,,0,,2026-12-26
+metal_eco_free_layers,acc_drain,eco,,,,,0,,2026-12-26
+metal_eco_global_route_layers,acc_drain,eco,,,,,0,,2026-12-26
+metal_eco_first_nets,acc_drain,eco,,,,,0,,2026-12-26
+release_1_2_start_trial,huia_acc_1_1,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
+release_1_2_record,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-26
+release_1_2_record,huia_acc_1_2,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
+release_1_2,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-26
+release_1_2,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-26
+release_1_2,huia_acc_1_2,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
+release_1_2,flat,final,16.6,0.0,5.3,,,,2026-12-26
