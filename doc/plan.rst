@@ -1597,7 +1597,9 @@ release 1.1's: M1 and every base layer are unchanged.
 The wire added is the net length over the lane's nets, with the old wire
 that the router removed taken off. The setup slack is at SS and the hold
 slack at FF, from the stage's own extraction. After the patch 193 spares
-remain free in the drain's 17 clusters.
+remain free in the drain's 17 clusters. ``runs/pictures/acc_drain_1_2_spares.png``
+(``make spare-picture-acc_drain``, run ``release_1_2``) shows them in red,
+the 28 in use in yellow, among the drain's registers.
 
 Drain lanes
 ===========
