@@ -109,9 +109,10 @@ What changed in the hand-off of 1.2
    * - ``huia_acc_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - Rebuilt on the patched drain. The largest change of any table is
        +4.08 ps at SS, +1.57 ps at FF and +2.39 ps at TT, on the clock to
-       ``spad_data[255]`` (``make lib-compare``). The drain's own views move
-       by the same amounts on the same arc (``make lib-compare-1_2``), and
-       no arc or pin was added or removed.
+       ``spad_data[255]`` (``scripts/lib_compare.py`` on ``views/`` of
+       ``81dc247`` and ``48de252``). The drain's own views move by +4.07,
+       +1.57 and +2.39 ps on the same arc (``make lib-compare-1_2``), and no
+       arc or pin was added or removed.
    * - ``huia_acc.lef``, ``huia_acc_pins.csv``, ``budgets.csv``
      - Unchanged. The patch moves no pin, and the clock arrivals are those
        of 1.1.
