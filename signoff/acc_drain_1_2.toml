@@ -66,5 +66,5 @@ fails = "bench"
 [frozen]
 start = "build/layout/acc_drain/release_1_1/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the saturation patch connects 28 spare cells of four clusters in metal alone and routes their nets on M2 and M3; the router joins the branches to the lanes' result wires through vias from M4 and M5 trunks and routed two result nets anew, so V1 to M5 change and V5 to M9 keep release 1.1's shapes"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the saturation patch connects 28 spare cells of four clusters in metal alone; its wires are drawn on M2 and M3 with every other wire held, and join the old wires there, so only V1, M2, V2 and M3 change and V3 to M9 keep release 1.1's shapes"

@@ -1,4 +1,6 @@
-# Metal-only saturation patch on the spare cells
+# Metal-only saturation patch on the spare cells: the netlist edit. It connects the spares and writes
+# the patched layout with release 1.1's wires and a list of the edits, which the wiring steps follow
+# (flow/metal.mk): metal_wires.py cut, metal_route.tcl, metal_wires.py splice, metal_finish.tcl.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -163,8 +165,8 @@ set patch {
 set kinds [lsort -unique [lmap gate $patch { lindex $gate 1 }]]
 
 # Pick for each lane the nearest cluster with every cell of the patch free
-global_route -start_incremental
 set used_clusters {}
+set edits {}
 set touched {}
 set lane_report {}
 for { set lane 0 } { $lane < $lanes } { incr lane } {
@@ -227,6 +229,8 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
 
   # Move bit 0's driver onto the old0 net, so that the result net keeps its wire and loads and gets the
   # patch as its driver
+  lappend edits "cut [$result0 getName] [[$old_driver getInst] getName] [[$old_driver getMTerm] getName]"
+  lappend edits "new [$old0 getName]"
   $old_driver disconnect
   $old_driver connect $old0
 
@@ -237,8 +241,10 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
     set inst [lindex [lsearch -all -inline -exact -index 0 [lsearch -all -inline -exact -index 3 $members 1] $kind] $index 2]
     if { $name eq "bit0" } {
       set net $result0
+      lappend edits "tap [$net getName] [$inst getName] $output"
     } else {
       set net [odb::dbNet_create $block eco_lane${lane}_$name]
+      lappend edits "new [$net getName]"
     }
     dict set nets $name $net
     $inst setDoNotTouch 0
@@ -247,6 +253,10 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
       set tie [$iterm getNet]
       lappend touched $tie
       $tie setDoNotTouch 0
+      lappend edits "cut [$tie getName] [$inst getName] $pin"
+      if { [regexp {^bit[1-7]$} $source] } {
+        lappend edits "tap [[dict get $nets $source] getName] [$inst getName] $pin"
+      }
       $iterm disconnect
       $iterm connect [dict get $nets $source]
     }
@@ -254,7 +264,7 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
     $inst setDoNotTouch 1
     lappend gates "[$inst getName] ([[$inst getMaster] getName])"
   }
-  lappend lane_report [list $lane $best $gates [dict values $nets]]
+  lappend lane_report [list $lane $best $gates [lmap net [dict values $nets] { $net getName }]]
   lappend touched {*}[dict values $nets]
 }
 set touched [lsort -unique $touched]
@@ -304,57 +314,14 @@ foreach net $touched {
   dict set before [$net getName] [wire_layers $net]
 }
 
-# Route the patch on the lowest layers only. The lanes' result nets keep their wires, and the router
-# adds the branches to their new loads; a layer range on such a net itself would route it anew.
-set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
-global_route -end_incremental
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
-set faults [check_wiring]
-puts "metal_eco: $faults wiring faults"
-global_connect
-
-# Report each lane's spares and the wire that it got
-foreach entry $lane_report {
-  lassign $entry lane cluster gates nets
-  puts "metal_eco: lane $lane uses cluster spare_c$cluster: [join $gates {, }]"
-  foreach net $nets {
-    set old [dict get $before [$net getName]]
-    set new [wire_layers $net]
-    set changes {}
-    foreach layer [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
-      set was [expr { [dict exists $old $layer] ? [dict get $old $layer] : 0 }]
-      set now [expr { [dict exists $new $layer] ? [dict get $new $layer] : 0 }]
-      if { $was != $now } {
-        lappend changes "$layer [um $was] -> [um $now]"
-      }
-    }
-    puts "metal_eco: lane $lane net [$net getName]: [expr { [llength $changes] ? [join $changes {, }] : {wire unchanged} }] um"
-  }
-}
-report_state after
-
-# Time the patched lanes through the patch's output
-foreach entry $lane_report {
-  lassign $entry lane cluster
-  set pin [get_pins spare_c${cluster}_ao22_0/Y]
-  set setup [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set hold [lindex [find_timing_paths -through $pin -path_delay min -sort_by_slack -group_path_count 1] 0]
-  puts [format "metal_eco: lane %d timing through spare_c%d_ao22_0/Y: setup %.1f ps, hold %.1f ps" $lane $cluster \
-    [get_property $setup slack] [get_property $hold slack]]
-}
-
-# List the spares in use, for the spare-cell check
-set handle [open $::env(RESULTS_DIR)/used_spares.txt w]
-foreach entry $lane_report {
-  foreach gate [lindex $entry 2] {
-    puts $handle [lindex $gate 0]
-  }
-}
+# Hand the lanes, the wires before and the edits to the wiring steps
+set handle [open $::env(RESULTS_DIR)/metal_lanes.tcl w]
+puts $handle "# Written by flow/scripts/metal_eco.tcl: the lanes' spares and nets, and the wire of each net before"
+puts $handle [list set lane_report $lane_report]
+puts $handle [list set before $before]
 close $handle
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set handle [open $::env(RESULTS_DIR)/metal_edits.txt w]
+puts $handle [join $edits "\n"]
+close $handle
+puts "metal_eco: [llength $edits] edits: [llength [lsearch -all $edits {cut *}]] pins off nets, [llength [lsearch -all $edits {tap *}]] pins onto routed nets, [llength [lsearch -all $edits {new *}]] new nets"
+write_def $::env(RESULTS_DIR)/metal_edits.def
