@@ -88,11 +88,15 @@ abstract-check:
 # HANDOFF_HOLD_GUARD widens the hold check of every input path, because a plain OpenSTA does not lower
 # the early delay of a gate whose inputs switch together, as the layout tool does, and read up to
 # 1.5 ps more hold slack than flat timing at the AHB-Lite inputs without it.
+# The scan shift session at SS also writes the clock gates' file, for timers that pass no rising edge
+# through a clock gate whose SE is held at 1 (doc/integration.rst, Constraints).
 HANDOFF_SDC_MODES ?= func shift
 HANDOFF_SDC_CORNERS ?= slow fast
 HANDOFF_HOLD_GUARD ?= 2
+HANDOFF_GATES := huia_acc_shift_gates.sdc
 handoff_sdc_log = $(HANDOFF_TIMING)/handoff_sdc_$(1)_$(2).log
 handoff_sdc_run = env $(call flat_env,$(2),$(1)) HANDOFF_SDC=$(HANDOFF)/huia_acc_$(1)_$(2).sdc HANDOFF_HOLD_GUARD=$(HANDOFF_HOLD_GUARD) \
+	HANDOFF_GATES_SDC=$(if $(filter shift:slow,$(1):$(2)),$(HANDOFF)/$(HANDOFF_GATES)) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl > $(call handoff_sdc_log,$(1),$(2)) 2>&1 \
 	|| failed=1; \
 	grep -h "^handoff_sdc: $(1) $(2): \|FAIL" $(call handoff_sdc_log,$(1),$(2)) \
@@ -123,7 +127,13 @@ HANDOFF_CHECK ?= $(HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(HANDOFF_TIMING)
 HANDOFF_CHECK_MODES ?= func shift
 HANDOFF_CHECK_MODES_layout ?= $(HANDOFF_CHECK_MODES)
-HANDOFF_CHECK_MODES_sta ?= $(filter func,$(HANDOFF_CHECK_MODES))
+HANDOFF_CHECK_MODES_sta ?= $(HANDOFF_CHECK_MODES)
+# The plain OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in scan shift
+# it reads the clock gates' file as well
+HANDOFF_CHECK_EXTRA_sta_shift ?= $(HANDOFF_CHECK)/$(HANDOFF_GATES)
+# It warns once a clock gate that the file's 0 differs from the 1 that scan_en and test_mode give, which
+# is the file's purpose; that warning, and no other, is let through there
+HANDOFF_CHECK_NOTICE_sta_shift = ^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin [^ ]*u_icg/SE\.$$
 HANDOFF_CHECK_CORNERS ?= slow fast
 HANDOFF_TOLERANCE ?= 0.5
 
@@ -138,6 +148,7 @@ HANDOFF_PESSIMISM ?= *:*:hold:1.0 $(foreach group,design $(HANDOFF_INPUT_GROUPS)
 	slow:core_ready:hold:5.5 fast:core_ready:hold:0.5
 handoff_check_log = $(HANDOFF_CHECK_LOGS)/handoff_check_$(1)_$(2)_$(3).log
 handoff_check_run = env CHECK_TIMER=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF_CHECK) CHECK_TOP=$(TOP_LEVEL) \
+	CHECK_EXTRA_SDC=$(HANDOFF_CHECK_EXTRA_$(1)_$(2)) \
 	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_PESSIMISM="$(HANDOFF_PESSIMISM)" CHECK_CHECKS="$(FLAT_CHECKS_$(3))" \
 	CHECK_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_MACRO_LIBS)" CHECK_PARTITIONS="$(FLAT_PARTITIONS)" \
 	CHECK_FLAT_LOG=$(HANDOFF_TIMING)/flat_timing_$(2)_$(3).log CHECK_GROUPS_FROM=scripts/flat_timing.tcl \
@@ -146,7 +157,8 @@ handoff_check_run = env CHECK_TIMER=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK
 	grep -h "^handoff_check: FAIL\|^handoff_check: pass" $(call handoff_check_log,$(1),$(2),$(3)) \
 	|| { echo "handoff_check: FAIL: $(1) $(2) $(3) gave no result"; failed=1; }; \
 	if sed -n '/^handoff_check: $(1) $(2) $(3): reading the hand-off/,$$p' $(call handoff_check_log,$(1),$(2),$(3)) \
-		| grep -v "$(or $(HANDOFF_CHECK_NOTICE_$(1)),^$$)" | grep -i "warning\|error"; then \
+		| grep -v "$(or $(HANDOFF_CHECK_NOTICE_$(1)),^$$)" | grep -v "$(or $(HANDOFF_CHECK_NOTICE_$(1)_$(2)),^$$)" \
+		| grep -i "warning\|error"; then \
 		echo "handoff_check: FAIL: $(1) $(2) $(3): warnings while reading the hand-off"; failed=1; fi;
 
 handoff-sdc-check:
@@ -194,6 +206,11 @@ test-handoff-checks:
 		> $(HANDOFF_CASES)/sdc_missing_cell.log 2>&1
 	grep -q "handoff_check: FAIL: layout func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_cell.log
 	grep -q "handoff_check: FAIL: sta func slow: warnings while reading the hand-off" $(HANDOFF_CASES)/sdc_missing_cell.log
+	@echo "test-handoff-checks: scan shift in the plain OpenSTA without the clock gates' file"
+	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK_TIMERS=sta HANDOFF_CHECK_MODES=shift \
+		HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_EXTRA_sta_shift= HANDOFF_CHECK_LOGS=$(HANDOFF_CASES)/no_gates \
+		> $(HANDOFF_CASES)/no_gates.log 2>&1
+	grep -q "handoff_check: FAIL: sta shift slow core_inputs hold: .* optimistic" $(HANDOFF_CASES)/no_gates.log
 	@echo "test-handoff-checks: abstract that matches its layout"
 	python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_small.lef \
 		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_good.log
@@ -210,4 +227,4 @@ test-handoff-checks:
 	! python3 scripts/abstract_check.py --def $(HANDOFF_CASE_DIR)/strip_small.def --lef $(HANDOFF_CASE_DIR)/strip_implant.lef \
 		--tech-lef $(LAYOUT_TECH_LEF) > $(HANDOFF_CASES)/abstract_implant.log
 	grep -q "abstract_check: FAIL: obstruction on LVTN, which is no routing or cut layer" $(HANDOFF_CASES)/abstract_implant.log
-	@echo "test-handoff-checks: 8 passed, 0 failed"
+	@echo "test-handoff-checks: 9 passed, 0 failed"

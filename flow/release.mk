@@ -60,7 +60,7 @@ signoff-1_2-huia_acc: signoff-1_2-acc_drain
 signoff-1_2: signoff-1_2-huia_acc
 
 # Copy the hand-off's text views into views/, where they are committed
-VIEW_FILES := huia_acc.lef huia_acc_slow.lib huia_acc_fast.lib huia_acc_typical.lib \
+VIEW_FILES := huia_acc.lef huia_acc_slow.lib huia_acc_fast.lib huia_acc_typical.lib huia_acc_shift_gates.sdc \
 	$(foreach mode,func shift,$(foreach corner,slow fast,huia_acc_$(mode)_$(corner).sdc)) huia_acc_pins.csv budgets.csv
 
 views:

@@ -75,7 +75,17 @@ foreach {path spef} $spefs {
   }
 }
 read_sdc $sdc
-puts "handoff_check: $timer $mode $corner: read [llength $netlists] netlists, [expr { [llength $spefs] / 2 }] parasitics and [file tail $sdc]"
+set read_sdcs [file tail $sdc]
+# A file of the hand-off that this timer and mode also need, such as the clock gates' file in scan shift
+if { [info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne "" } {
+  if { ![file readable $::env(CHECK_EXTRA_SDC)] } {
+    puts "handoff_check: FAIL: $timer $mode $corner: cannot read $::env(CHECK_EXTRA_SDC)"
+    exit 1
+  }
+  read_sdc $::env(CHECK_EXTRA_SDC)
+  append read_sdcs " and [file tail $::env(CHECK_EXTRA_SDC)]"
+}
+puts "handoff_check: $timer $mode $corner: read [llength $netlists] netlists, [expr { [llength $spefs] / 2 }] parasitics and $read_sdcs"
 
 # Count the register clock pins that no rising clock reaches, which shows a timer that drops clock arcs
 set clock_pins [all_registers -edge_triggered -clock_pins]

@@ -136,6 +136,10 @@ committed = "views/huia_acc_shift_fast.sdc"
 built = "build/handoff/huia_acc_shift_fast.sdc"
 
 [[rebuilt]]
+committed = "views/huia_acc_shift_gates.sdc"
+built = "build/handoff/huia_acc_shift_gates.sdc"
+
+[[rebuilt]]
 committed = "views/huia_acc_pins.csv"
 built = "build/handoff/huia_acc_pins.csv"
 
