@@ -167,7 +167,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v
 # project's own checks on release 1.2. Use make -k to see every failure.
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
 	vt-share-final $(addprefix check-floorplan-,$(LEVELS)) $(addprefix spare-check-,$(LEVELS)) test-spare-check \
-	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-handoff-checks test-top-scripts
+	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts
 
 signoff:
 	$(MAKE) --no-print-directory start-1_1
