@@ -116,3 +116,9 @@ release_1_2,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-26
 release_1_2,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-26
 release_1_2,huia_acc_1_2,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-26
 release_1_2,flat,final,16.6,0.0,5.3,,,,2026-12-26
+metal_eco_held_pins_on,acc_drain,eco,,,,,,,2026-12-26
+metal_eco_held_first,acc_drain,eco,,,,,161,,2026-12-26
+metal_eco_held_nodes,acc_drain,eco,,,,,7,,2026-12-26
+metal_eco_held,acc_drain,eco,23.2,0.0,11.5,,0,,2026-12-26
+try_ir_1_2,huia_acc_1_2,ir,,,,,,,2026-12-26
+release_1_2b_record,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-26

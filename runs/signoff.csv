@@ -40,13 +40,13 @@ acc_drain_1_2,core_area_um2,8681.63
 acc_drain_1_2,die_area_um2,9088.82
 acc_drain_1_2,excepted_endpoints,0
 acc_drain_1_2,exceptions,4
-acc_drain_1_2,hold_slack_ns,0.010035
+acc_drain_1_2,hold_slack_ns,0.010037
 acc_drain_1_2,period_ns,0.937
-acc_drain_1_2,power_mw,14.6661
+acc_drain_1_2,power_mw,14.6685
 acc_drain_1_2,setup_slack_ns,0.031254
 acc_drain_1_2,synth_cells,18700
 acc_drain_1_2,timed_endpoints,22204
-acc_drain_1_2,wire_length_um,172667
+acc_drain_1_2,wire_length_um,172772
 acc_slice,bench_border_latency_cycles,6
 acc_slice,bench_psum_beats_per_cycle,4
 acc_slice,bench_release_latency_cycles,24
