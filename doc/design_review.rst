@@ -565,11 +565,13 @@ and ``make drain-bench`` runs the drain's own testbench.
        of that clock, as the file states. ``make handoff-sdc-check`` times
        the hand-off in both timers and fails on any group that reads more
        slack than flat timing or less by more than the stated allowance.
-       The plain OpenSTA checks the functional mode only, because with the
-       clock gates' SE held at 1 it passes no rising edge through
-       ``ICGx1_ASAP7_75t_R`` in scan shift (``doc/release.rst``, open items).
+       With the clock gates' SE held at 1 the plain OpenSTA passes no
+       rising edge through ``ICGx1_ASAP7_75t_R``, so in scan shift it also
+       reads ``huia_acc_shift_gates.sdc``, which holds the 194 gates' SE at
+       0; both timers then pass in both modes, and without that file
+       OpenSTA's scan shift fails (23.2 ps optimistic).
      - ``make handoff-sdc-check``, ``make test-handoff-checks``, run
-       ``release_1_2``
+       ``release_1_2b``
    * - DR-61
      - The saturation patch adds up to four gate levels and a spare cluster's
        wire in front of bit 0 of every lane's result, whose loads are the
@@ -577,21 +579,24 @@ and ``make drain-bench`` runs the drain's own testbench.
      - medium
      - The clusters nearest each lane's result drivers are used (4.3 to
        16.9 um away). The stage times every lane through the patch's
-       output: setup at least 98.7 ps and hold at least 57.9 ps, and the
+       output: setup at least 78.4 ps and hold at least 58.6 ps, and the
        drain's sign-off slack is that of release 1.1.
-     - ``make metal-eco`` log, sign-off ``slack``, run ``release_1_2``
+     - ``make metal-eco`` log, sign-off ``slack``, run ``release_1_2b``
    * - DR-62
      - A metal-only fix must keep every base layer, or new base masks are
        needed, and should keep as many metal masks as it can.
      - high
      - The stage moves, adds, removes and resizes no cell and leaves the
-       fill. The sign-off's ``frozen`` check keeps ``base_layers`` and V5 to
-       M9, and ``make mask-report-1_2`` compares every GDS layer with
-       release 1.1's. M2 to M5 and V1 to V4 change, because the router joins
-       each branch at the nearest point of the old result wire, often an M4
-       or M5 trunk, and routed two result nets anew on M2 and M3.
+       fill. It takes wire off moved pins only on M1 to M3 and routes the
+       patch on M2 and M3 in a copy in which every other wire is held, and
+       its wiring steps fail on any shape of another layer. The sign-off's
+       ``frozen`` check keeps ``base_layers`` and V3 to M9, and ``make
+       mask-report-1_2`` compares every GDS layer with release 1.1's: only
+       M2, M3, V1 and V2 change. The branches of nets that pass a cluster on
+       M4 and M5 alone are long (up to 41.3 um on M3), which the timing
+       through the patch covers (DR-61).
      - sign-off ``frozen``, ``make mask-report-1_2``, ``make
-       test-mask-changes``, run ``release_1_2``
+       test-mask-changes``, ``make test-metal-wires``, run ``release_1_2b``
    * - DR-63
      - Moving spare inputs off their ties leaves four clusters' tie cells
        with fewer loads, and a tie net could be left with no load or be
@@ -601,7 +606,7 @@ and ``make drain-bench`` runs the drain's own testbench.
        the patch's inputs that stay high (AOI22 A2 and B2, AOI21 A2, AO22
        B2). ``make spare-check-acc_drain`` checks every tie net and every
        free spare, and names the 28 spares in use.
-     - ``make spare-check-acc_drain``, run ``release_1_2``
+     - ``make spare-check-acc_drain``, run ``release_1_2b``
    * - DR-64
      - Release 1.1's drain configurations, kept beside 1.2's RTL, would judge
        1.1's layout against the changed lanes and testbench.
@@ -609,4 +614,4 @@ and ``make drain-bench`` runs the drain's own testbench.
      - The configurations of releases 1.0 and 1.1 stay in their commits.
        ``make signoff`` unpacks release 1.1's commit into the build folder
        and runs them there, from 1.1's own RTL, scripts and records.
-     - sign-off ``record`` of the 1.1 runs, run ``release_1_2``
+     - sign-off ``record`` of the 1.1 runs, run ``release_1_2b``

@@ -18,7 +18,7 @@ whole flow of both levels first if needed. The views are collected in
 constraints, the pin order and the budget table) are also committed in
 ``views/``, where you can see what changed from one release to the next, and
 the strip's sign-off compares each rebuild with them. The figures below are
-those of release 1.2, commit ``48de252`` (run ``release_1_2``), unless a run
+those of release 1.2, commit ``fd8925c`` (run ``release_1_2b``), unless a run
 is named. Release 1.2 changes the drain's saturation in metal alone, so its
 outline, pins, abstract and clock arrivals are release 1.1's, and only the
 timing views moved (``doc/release.rst``, What changed in the hand-off).
@@ -64,9 +64,12 @@ timing views moved (``doc/release.rst``, What changed in the hand-off).
        timing reads (one set of RC rules serves every corner)
    * - Constraints
      - ``huia_acc_func_slow.sdc``, ``huia_acc_func_fast.sdc``,
-       ``huia_acc_shift_slow.sdc``, ``huia_acc_shift_fast.sdc``
+       ``huia_acc_shift_slow.sdc``, ``huia_acc_shift_fast.sdc``,
+       ``huia_acc_shift_gates.sdc``
      - standalone constraints of each mode at SS and FF, in ps and fF, with
-       the registers outside the strip as virtual clocks: see Constraints
+       the registers outside the strip as virtual clocks, and for scan
+       shift in a timer that stops the clock at a clock gate whose SE is
+       held at 1, a file that holds the 194 gates' SE at 0: see Constraints
        below
    * - Pin order
      - ``huia_acc_pins.csv``
@@ -105,7 +108,7 @@ outputs for each clock. Their source latencies come from the arrival of the
 clock at the top register nearest its mean arrival, the reference of the
 port budgets. That register and its arrival are taken at each corner, so
 every mode has one file at SS and one at FF. Use the file of the corner that
-you time. No file is written for TT. The latencies of run ``release_1_2``:
+you time. No file is written for TT. The latencies of run ``release_1_2b``:
 
 ======================  ===========================  ===============  ===============
 Virtual clock           Port delays                  Early SS / FF    Late SS / FF
@@ -148,7 +151,7 @@ more than 0.5 ps below it beyond the pessimism that ``HANDOFF_PESSIMISM``
 allows: the guard at the input groups and at the design's hold, 1.0 ps at
 every hold check for the timers' early delays, and 5.5 ps at SS and 0.5 ps
 at FF at ``core{n}_ready`` hold for the credits above. In the functional
-mode of run ``release_1_2`` (``make handoff``) both timers pass,
+mode of run ``release_1_2b`` (``make handoff``) both timers pass,
 with these differences from flat timing:
 
 ==================  =====  ========  ===========  =======  =======  ===========  =======
@@ -170,25 +173,38 @@ core inputs         hold   67.1 ps   -2.0         -2.2     20.9 ps  -2.0        
 ``ahb`` outputs     hold   139.2 ps  0.0          -0.1     62.9 ps  0.0          +0.1
 ==================  =====  ========  ===========  =======  =======  ===========  =======
 
-In the scan shift mode the layout tool gives the same differences, and
-``make handoff-sdc-check`` times that mode in the layout tool alone, because
-OpenSTA fails it for a reason that no constraint can change. Run on its own
-(``make handoff-sdc-check HANDOFF_CHECK_TIMERS=sta HANDOFF_CHECK_MODES_sta=shift``,
-run ``release_1_2``), at SS it reads 23.2 ps more hold slack at the core
-inputs, 18.7 ps more setup slack and 5.1 ps more hold slack at the ``spad_*``
-outputs and 1.1 ps more at the design's hold. With the clock gates' SE pin
-held at 1, the falling arc of ``ICGx1_ASAP7_75t_R`` whose condition is
-``ENA + !ENA*SE`` is always on, and OpenSTA then disables the cell's arc
-without a condition, the only one that carries the rising edge. 23,911 of
-the 28,901 register clock pins then get no rising clock, and their paths go
-untimed. Time the scan shift mode in a timer that keeps that arc, and
-compare one group with flat timing's report (``timing/shift_slow_groups.rpt``)
-before you rely on it.
+In the scan shift mode both timers give the same differences at SS and FF,
+the plain OpenSTA with the clock gates' file read after the mode's
+constraints (below). In run ``release_1_2b`` OpenSTA read up to 5.5 ps less
+hold slack than flat timing (``core{n}_ready`` at SS) and 2.1 ps less at the
+design's hold at FF, all within the allowance, and every setup slack within
+0.2 ps of flat timing. In both timers 119 of the 28,901 register clock pins,
+those of the spare flops, get no clock.
+
+With the clock gates' SE held at 1, as ``scan_en`` and ``test_mode`` hold
+it in scan shift, the falling arc of ``ICGx1_ASAP7_75t_R`` whose condition
+is ``ENA + !ENA*SE`` is always on, and a plain OpenSTA (3.1.0) then disables
+the cell's arc without a condition, the only one that carries the rising
+edge. Without more, 23,911 of the 28,901 register clock pins get no rising
+clock there and their paths go untimed: at SS OpenSTA read 23.2 ps more
+hold slack than flat timing at the core inputs, 18.7 ps more setup slack and
+5.1 ps more hold slack at the ``spad_*`` outputs and 1.1 ps more at the
+design's hold. ``huia_acc_shift_gates.sdc`` holds the SE pin of each of the
+strip's 194 clock gates at 0 instead. The gate's clock arc then times as in
+the functional mode, with ENA free, and the clock reaches every register as
+in flat timing. Read it after ``huia_acc_shift_slow.sdc`` or
+``huia_acc_shift_fast.sdc`` when you time the strip's netlists in scan
+shift with such a timer. OpenSTA warns once a gate (``Warning 1521``) that
+the file's 0 differs from the 1 that the ports give, which is the file's
+purpose; ``make handoff-sdc-check`` lets that warning through and no other.
+A timer that passes the edge needs no such file: the layout tool's check
+reads the mode's constraints alone.
 
 ``make test-handoff-checks`` shows the check fail in both timers on a port
 delay 10 ps over its budget, on the late latency of ``clk_core_capture``
 lowered to its early one, and on an exception that names a register the
-netlist does not have.
+netlist does not have, and in OpenSTA's scan shift mode without the clock
+gates' file.
 
 Abstract
 ========
@@ -243,7 +259,7 @@ them pessimistic. Each view's first line names the guards.
 at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded as the
 constraints say: on the strip's view and flat on the extracted layout of all
 three levels. It compares each port group's worst slack and each port's own
-worst setup and hold slack. On run ``release_1_2`` the view reads less slack
+worst setup and hold slack. On run ``release_1_2b`` the view reads less slack
 than flat timing on all 18 group checks and at all 925 timed ports (53 ports,
 the scan and test ports among them, have no path in the functional mode on
 either side):
@@ -297,7 +313,7 @@ Constraints). A group takes the clock whose virtual clocks its ports' delays
 count from, and a group with ports on both clocks has a row for each. A partition's reference is its own mean
 register arrival after its clock pin, from its timing view. The table fails
 to build where a group's clock has no reference. Flat timing of run
-``release_1_2``:
+``release_1_2b``:
 
 ===========  ==========================  =====  ==========  ============  ============  =====================
 Level        Ports                       Mode   Clock       Inputs (ps)   Outputs (ps)  Reference (SS / FF)
@@ -386,7 +402,7 @@ Clocks and resets
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
 clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, runs ``release_1_0``, ``release_1_1`` and ``release_1_2``),
+FF (mean register arrival, ``make clock-report``, runs ``release_1_0``, ``release_1_1`` and ``release_1_2b``),
 the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The fabric
 clock reaches only the top's 104 registers, about 120 ps after ``clk_fabric`` at SS
 (108.4 to 135.2 ps) and about 62 ps after it at FF (54.8 to 75.1 ps), by the same
@@ -470,7 +486,7 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
 at 2 mW, which are estimates.
 
-Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` to ``release_1_2``: 0.77% in a slice
+Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` to ``release_1_2b``: 0.77% in a slice
 and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
 solver loads each partition at one node in its middle, and 0.86% by the
 project's own solver with each partition drawing along its supply stripes

@@ -1547,25 +1547,51 @@ one cluster:
 
 The lane's old driver of bit 0 moves onto ``eco_laneN_old0``, so that the
 result net keeps its wire to the packer and takes the AO22 as its driver.
-The stage (``flow/scripts/metal_eco.tcl``, variant ``metal``) finds the
-result nets from the packer's registers through buffers and inverter pairs,
-picks for each lane the nearest cluster with these cells free, moves the
-spare inputs off their ties, and routes only the touched nets: the new nets
-and the cluster's tie nets on M2 and M3, and the branches of the result
-nets to their new loads. It adds, removes, moves and resizes no cell, and
-the fill stays. It writes the spares in use to ``used_spares.txt``, which
-``make spare-check-acc_drain`` reads.
+The stage (variant ``metal``, ``flow/metal.mk``) runs in five steps. It
+adds, removes, moves and resizes no cell, and the fill stays.
 
-The router keeps the result nets' wires and joins each branch at the
-nearest point of the old wire, so it drops a via stack from an M4 or M5
-trunk where one passes nearest. It routed two result nets (bit 7 of lanes 0
-and 3) anew on M2 and M3 and moved parts of three bit-0 wires, whose old
-ends touched the moved driver. M1 to M5 and V1 to V4 change for that, and V5
-to M9 keep release 1.1's shapes, which the sign-off's ``frozen`` check
-judges (``layers``). ``make mask-report-1_2`` compares every GDS layer with
-release 1.1's: M1 and every base layer are unchanged.
+1. ``flow/scripts/metal_eco.tcl`` finds the result nets from the packer's
+   registers through buffers and inverter pairs, picks for each lane the
+   nearest cluster with these cells free, moves the spare inputs off their
+   ties and the old drivers onto their new nets, and writes the patched
+   layout with release 1.1's wires and a list of the edits: 60 pins off a
+   net, 32 pins onto a routed net and 28 new nets.
+2. ``flow/scripts/metal_wires.py cut`` takes the wire off each pin that left
+   its net. It reads the net's routing as a graph of segment ends, via
+   points, segments and vias, removes the vias onto the moved pins, then
+   every dead-end edge on M1 to M3 until none is left, and puts a patch
+   where a via landing would fall under the layer's least area. It fails on
+   any shape of a held layer, on pins that the remaining wire no longer
+   joins and on an open end that no branch will join. Each bit-0 net keeps
+   one open end, the M3 landing of the via stack that led down to the old
+   driver, where the AO22's branch joins it; every other branch joins the
+   node of its net's wire on M2 or M3 nearest to the new pin.
+3. ``flow/scripts/metal_route.tcl`` routes the patch in a scratch copy of
+   the layout read from that DEF. Every other net is held: its wire becomes
+   special wiring, which the router neither moves nor routes. A net that
+   gets a branch keeps its old wire as its own special wiring, its old pins
+   are off it in the copy, and a pin shape marks the joining node, so that
+   the router draws the branch alone. Only M2 and M3 are open to it.
+4. ``flow/scripts/metal_wires.py splice`` adds those wires to the patched
+   DEF, joined as the router joins wire (a via that is there already is
+   dropped, branch wire along old wire is cut back, a segment in which an
+   end lands is split there), and fails on any shape of a held layer and on
+   any pin that the net's wire does not reach.
+5. ``flow/scripts/metal_finish.tcl`` reads the result as the variant's
+   database, checks it for opens, dead ends and joints by metal and against
+   the router's rules on the whole layout (0 and 0), times it, prints each
+   lane's spares, cluster and added wire, and writes the spares in use to
+   ``used_spares.txt``, which ``make spare-check-acc_drain`` reads.
 
-.. list-table:: The patch by lane (``make metal-eco``, run ``release_1_2``)
+Only M2, M3, V1 and V2 change. M1 keeps its GDS shapes, since the new and
+removed vias' M1 lies inside the cells' pins, and V3 to M9 keep release
+1.1's shapes, which the sign-off's ``frozen`` check judges (``layers``; it
+counts each via onto a pin as an M1 change, so M1 is not among them).
+``make mask-report-1_2`` compares every GDS layer with release 1.1's: every
+base layer, M1 and V3 to M9 are unchanged. ``make test-metal-wires`` runs
+the two wiring steps on small cases, three of them bad.
+
+.. list-table:: The patch by lane (``make metal-eco``, run ``release_1_2b``)
    :header-rows: 1
 
    * - Lane
@@ -1576,29 +1602,32 @@ release 1.1's: M1 and every base layer are unchanged.
    * - 0
      - ``spare_c9``
      - 9.8 um
-     - 88.1 um
-     - 98.7 / 79.0 ps
+     - 94.8 um
+     - 93.3 / 81.5 ps
    * - 1
      - ``spare_c3``
      - 4.3 um
-     - 50.7 um
-     - 184.0 / 57.9 ps
+     - 52.9 um
+     - 179.2 / 58.6 ps
    * - 2
      - ``spare_c2``
      - 11.4 um
-     - 44.9 um
-     - 174.6 / 71.0 ps
+     - 72.8 um
+     - 147.9 / 78.7 ps
    * - 3
      - ``spare_c12``
      - 16.9 um
-     - 62.7 um
-     - 163.1 / 91.7 ps
+     - 132.1 um
+     - 78.4 / 120.8 ps
 
 The wire added is the net length over the lane's nets, with the old wire
-that the router removed taken off. The setup slack is at SS and the hold
-slack at FF, from the stage's own extraction. After the patch 193 spares
+that the cut removed taken off. Lane 3 adds the most: the via stack down to
+its old bit-0 driver ends 24.7 um from the AO22, and bit 7's nearest node on
+M2 or M3 lies 41.3 um from the inverter, since near cluster ``spare_c12``
+those nets run on M4 and M5 alone, which the patch leaves as they are. The setup slack is at SS and the hold slack at FF, from the
+stage's own extraction. After the patch 193 spares
 remain free in the drain's 17 clusters. ``runs/pictures/acc_drain_1_2_spares.png``
-(``make spare-picture-acc_drain``, run ``release_1_2``) shows them in red,
+(``make spare-picture-acc_drain``, run ``release_1_2b``) shows them in red,
 the 28 in use in yellow, among the drain's registers.
 
 Drain lanes

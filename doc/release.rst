@@ -37,13 +37,14 @@ the release's configuration of every level.
      - spare cells at every level; hand-off views that integration can use
        as delivered, committed in ``views/``
    * - 1.2
-     - ``48de252``
-     - ``release_1_2``
+     - ``fd8925c``
+     - ``release_1_2b``
      - SIGNOFF PASS (1.1's slice)
      - SIGNOFF PASS
      - SIGNOFF OPEN (``ir``, ``tool:`` rows)
      - symmetric INT8 saturation, patched in metal on the drain's spare
-       cells; standalone constraints on virtual clocks
+       cells with V3 to M9 kept; standalone constraints on virtual clocks,
+       timed in a plain OpenSTA in both modes
 
 Release 1.2
 ===========
@@ -57,8 +58,17 @@ in release 1.1's routed drain as a metal-only fix on its spare cells
 it. The hand-off's constraints count every port delay from virtual clocks
 (``doc/integration.rst``, Constraints).
 
-Every figure of this section comes from run ``release_1_2``
-(``runs/release_1_2.rst``), in a clean checkout of ``48de252``.
+Release 1.2 is commit ``fd8925c``. A first build of it, commit ``48de252``
+(run ``release_1_2``, ``runs/release_1_2_first.rst``), routed the patch in place:
+the router joined its branches on M4 and M5 trunks, so M4, V3, V4 and M5
+changed as well, and the plain OpenSTA was not checked in scan shift.
+``fd8925c`` routes the patch on M2 and M3 in a copy of the layout in which
+every other wire is held, and adds the clock gates' file for scan shift in
+OpenSTA (below). Its RTL, the slices and the top's layout are those of
+``48de252``.
+
+Every figure of this section comes from run ``release_1_2b``
+(``runs/release_1_2.rst``), in a clean checkout of ``fd8925c``.
 
 ==============  =============================================  ================================
 Level           ``make signoff``                               Release bars (``--release``)
@@ -69,13 +79,13 @@ huia_acc_1_2    SIGNOFF OPEN, 31 passed, open: ir              SIGNOFF FAIL on i
 ==============  =============================================  ================================
 
 The drain is signed off with ``frozen`` (ports, placement, base layers, pins,
-pin order, outline, clock tree, and V5 to M9), ``equiv`` against the
+pin order, outline, clock tree, and V3 to M9), ``equiv`` against the
 resynthesized drain, ``rtl`` and the saturation fault all passing, and its
 gate-level simulation runs the directed saturation cases on the routed
 netlist. The strip is not signed off, for the same reason as in 1.1: its
 static drop stays open on two ``tool:`` rows, whose stand-in ``make
 grid-drop`` passes (0.84% and 0.86%). Its ``frozen`` kept every kind and M1
-to M9 of release 1.1's top, ``rebuilt`` passed on 10 of 10 views and
+to M9 of release 1.1's top, ``rebuilt`` passed on 11 of 11 views and
 ``levels`` on both partitions. The start's runs of release 1.1 passed
 ``record`` at every level, and their final DEFs equal those of run
 ``release_1_1``.
@@ -83,9 +93,9 @@ to M9 of release 1.1's top, ``rebuilt`` passed on 10 of 10 views and
 Timing is that of 1.1: setup and hold +16.7 / +12.9 ps in the slice, +31.3 /
 +10.0 ps in the drain (+9.9 in 1.1) and +63.7 / +4.9 ps at the top, flat
 timing +16.6 ps setup (SS) and +5.3 ps hold (FF). The patch's paths keep at
-least 98.7 ps of setup and 57.9 ps of hold slack. ``make mask-report-1_2``
-lists M2 to M5 and V1 to V4 as changed, in the drain and in the merged
-strip, and every base layer, M1 and V5 to M9 as unchanged.
+least 78.4 ps of setup and 58.6 ps of hold slack. ``make mask-report-1_2``
+lists M2, M3, V1 and V2 as changed, in the drain and in the merged strip,
+and every base layer, M1 and V3 to M9 as unchanged.
 
 What changed in the hand-off of 1.2
 -----------------------------------
@@ -106,13 +116,24 @@ What changed in the hand-off of 1.2
        up to 54.6 ps more slack than flat timing. ``make handoff-sdc-check``
        now times the files in the layout tool and in a plain OpenSTA
        (``doc/integration.rst``, Constraints).
+   * - ``huia_acc_shift_gates.sdc``
+     - New. It holds the SE pin of the strip's 194 clock gates at 0, for
+       scan shift in a timer that passes no rising edge through a clock gate
+       whose SE is held at 1. Without it a plain OpenSTA 3.1.0 left 23,911
+       of 28,901 register clock pins unclocked in scan shift and read up to
+       23.2 ps more slack than flat timing; with it OpenSTA agrees with
+       flat timing as in the functional mode.
    * - ``huia_acc_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - Rebuilt on the patched drain. The largest change of any table is
-       +4.08 ps at SS, +1.57 ps at FF and +2.39 ps at TT, on the clock to
+       +2.42 ps at SS, +0.93 ps at FF and +1.47 ps at TT, on the clock to
        ``spad_data[255]`` (``scripts/lib_compare.py`` on ``views/`` of
-       ``81dc247`` and ``48de252``). The drain's own views move by +4.07,
+       ``81dc247`` and ``fd8925c``). The drain's own views move by +2.41,
        +1.57 and +2.39 ps on the same arc (``make lib-compare-1_2``), and no
-       arc or pin was added or removed.
+       arc or pin was added or removed. The output register's net
+       (``_00674_``, from ``u_packer.spad_data[255]``'s QN) runs beside the
+       new M3 branch of lane 2's bit 5 (``_06785_``), which couples 0.21 fF
+       to it; its total capacitance at SS rose from 0.45 to 0.59 fF, which
+       the views count to ground.
    * - ``huia_acc.lef``, ``huia_acc_pins.csv``, ``budgets.csv``
      - Unchanged. The patch moves no pin, and the clock arrivals are those
        of 1.1.
@@ -121,7 +142,7 @@ Open items of 1.2
 -----------------
 
 The open items of 1.1 below stay, but for the standalone constraints in
-other tools, which this release replaces with the item on scan shift.
+other tools, which this release mends in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -132,25 +153,15 @@ other tools, which this release replaces with the item on scan shift.
      - Cause
    * - ``huia_acc_1_2:ir:drop/VDD`` and ``drop/VSS`` (``tool:`` rows)
      - 3.27% and 3.18% against the top's 2%
-     - As in 1.1. The rows were run again on signoff 1.6d (run
-       ``try_ir_1_6``, on release 1.1's strip), with the same figures.
-   * - Standalone constraints in a plain OpenSTA, scan shift mode
-     - up to 23.2 ps more slack (core inputs hold at SS)
-     - With the clock gates' SE held at 1, OpenSTA 3.1.0 disables the only
-       ``ICGx1_ASAP7_75t_R`` arc that carries the rising edge, so 23,911 of
-       28,901 register clock pins get no rising clock. ``make
-       handoff-sdc-check`` checks OpenSTA in the functional mode only, where
-       it agrees with flat timing.
-   * - Masks kept by the patch
-     - M1 and V5 to M9 unchanged; M2 to M5 and V1 to V4 changed
-     - The router joins each branch at the nearest point of the old result
-       wire, often an M4 or M5 trunk, and routed two result nets anew on M2
-       and M3. Holding M4 and M5 needs branches that join the old wire on M2
-       or M3 only, which the router offers no setting for.
-   * - Strip's Liberty change at ``spad_data[255]``
-     - +4.08 ps at SS on its clock-to-output arc
-     - The cause was not traced. The ``spad_*`` outputs keep 129.7 ps of
-       setup slack at SS in flat timing.
+     - As in 1.1. The rows were run again on signoff 1.6d (runs
+       ``try_ir_1_6`` on release 1.1's strip and ``try_ir_1_2`` on 1.2's),
+       with the same figures.
+   * - Masks changed by the patch
+     - M2, M3, V1 and V2
+     - The patch's wires lie on M2 and M3, with the vias onto the pins.
+       Near cluster ``spare_c12``, lane 3's bit-0 and bit-7 nets run on M4
+       and M5 alone, so their branches on M3 are long (23.3 um and 41.0 um
+       of M3 added); the timing through the patch covers them.
    * - 1.0 and 1.1 configurations
      - not in this tree
      - They judge 1.1's layouts against 1.1's RTL, so ``make signoff`` runs
@@ -326,7 +337,7 @@ checks read release 1.2 (``RELEASE=1_2``). To rebuild release 1.1 or 1.0 as
 it was delivered, check out its commit and run the commands of
 ``runs/release_1_1.rst`` or ``runs/release_1_0.rst``. The layout steps are
 deterministic with their thread counts pinned (10 for the start, 4 for the
-patch), so a rebuild gives the same figures. ``make signoff`` took 121 minutes on 15 cores in run ``release_1_2``, most of it in the start.
+patch), so a rebuild gives the same figures. ``make signoff`` took 130 minutes on 15 cores in run ``release_1_2b``, most of it in the start.
 
 Release 1.0
 ===========

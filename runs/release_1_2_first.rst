@@ -1,5 +1,12 @@
-Release 1.2: symmetric INT8 saturation in metal on the drain's spare cells
-===========================================================================
+Release 1.2, first build: symmetric INT8 saturation in metal on the drain's spare cells
+=======================================================================================
+
+This is the record of the first build of release 1.2, commit ``48de252``.
+Commit ``fd8925c`` replaced it: its patch keeps M4, V3, V4 and M5 as well,
+and the hand-off's check times scan shift in the plain OpenSTA too. The
+release's own record is ``runs/release_1_2.rst`` (run ``release_1_2b``).
+The verdict lines of this run in ``runs/signoff/`` were replaced by those of
+``release_1_2b``; the commit history holds them.
 
 Run ``release_1_2``. ``make -k signoff THREADS=10`` ran in a fresh clone of
 commit ``48de252``, placed beside the project's own checkout so that the

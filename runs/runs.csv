@@ -122,3 +122,7 @@ metal_eco_held_nodes,acc_drain,eco,,,,,7,,2026-12-26
 metal_eco_held,acc_drain,eco,23.2,0.0,11.5,,0,,2026-12-26
 try_ir_1_2,huia_acc_1_2,ir,,,,,,,2026-12-26
 release_1_2b_record,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-26
+release_1_2b,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-27
+release_1_2b,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-27
+release_1_2b,huia_acc_1_2,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-27
+release_1_2b,flat,final,16.6,0.0,5.3,,,,2026-12-27
