@@ -18,7 +18,9 @@ and after it ``signoff run --release`` at every level, each into
 run records and ``tools/`` notes only.
 
 ``make -k signoff`` ends with exit status 2, because the own check
-``ir-total`` fails (listed below). Every other step passed or ran.
+``ir-total`` fails (listed below). Every other step passed or ran. The
+landing test (``.ci/run``) passed with an empty HOME in 697 s on
+``5329613``, the commit that records this run.
 
 The first build of release 1.2, commit ``48de252`` (run ``release_1_2``,
 ``runs/release_1_2_first.rst``), routed the patch in place, and M4, V3, V4
