@@ -1498,9 +1498,10 @@ more clusters.
 Metal-only fix of release 1.2
 -----------------------------
 
-Release 1.2 changes the lanes' saturation to symmetric INT8 (Arithmetic of
-the lanes) in the drain's spare cells alone, so that the base layers of
-release 1.1 stay as they are. In the RTL the change is one line of
+Release 1.2 is commit ``fd8925c`` (run ``release_1_2b``; ``doc/release.rst``
+has every release by its commit). It changes the lanes' saturation to
+symmetric INT8 (Arithmetic of the lanes) in the drain's spare cells alone,
+so that the base layers of release 1.1 stay as they are. In the RTL the change is one line of
 ``drain_lane.sv``: the lane gives 0x81 wherever it gave 0x80. On the gates
 this is one term on bit 0 of each lane's result, the net that feeds the
 packer's seven slot registers, its skid register and its output register:

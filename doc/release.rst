@@ -128,7 +128,7 @@ What changed in the hand-off of 1.2
        +2.42 ps at SS, +0.93 ps at FF and +1.47 ps at TT, on the clock to
        ``spad_data[255]`` (``scripts/lib_compare.py`` on ``views/`` of
        ``81dc247`` and ``fd8925c``). The drain's own views move by +2.41,
-       +1.57 and +2.39 ps on the same arc (``make lib-compare-1_2``), and no
+       +0.92 and +1.46 ps on the same arc (``make lib-compare-1_2``), and no
        arc or pin was added or removed. The output register's net
        (``_00674_``, from ``u_packer.spad_data[255]``'s QN) runs beside the
        new M3 branch of lane 2's bit 5 (``_06785_``), which couples 0.21 fF

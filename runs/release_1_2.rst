@@ -214,8 +214,11 @@ Check                       Verdict  Figures
 The plain OpenSTA in scan shift reads the clock gates' file
 (``huia_acc_shift_gates.sdc``, 194 gates) after the mode's constraints and
 passes at SS and FF, with 119 register clock pins unclocked, the spare
-flops', as in the layout tool. Without the file (``make
-test-handoff-checks``) it fails::
+flops', as in the layout tool. Without the file it fails, which ``make
+test-handoff-checks`` passed on in this run; the lines below are that case's
+in the project's own checkout on the same views, since the run's own copy
+went with ``build/handoff`` when ``make handoff`` ran again. 23,911 of the
+28,901 register clock pins then get no rising clock::
 
    handoff_check: FAIL: sta shift slow design hold: 39.9 ps, flat timing 38.8 ps, 1.1 ps optimistic
    handoff_check: FAIL: sta shift slow core_inputs hold: 90.3 ps, flat timing 67.1 ps, 23.2 ps optimistic
