@@ -23,12 +23,15 @@ endef
 
 include tools/tools.mk
 
-# Release whose layouts the own checks and the hand-off read: 1_2, 1_1 or 1_0
-RELEASE ?= 1_2
-RELEASE_DIR := $(if $(filter 1_0,$(RELEASE)),,release_$(RELEASE)/)
+# Release whose runs the own checks and the hand-off read: 1_3, 1_2, 1_1 or 1_0. Release 1.3 keeps
+# release 1.2's layouts.
+RELEASE ?= 1_3
+RELEASE_LAYOUT := $(if $(filter 1_3,$(RELEASE)),1_2,$(RELEASE))
+RELEASE_DIR := $(if $(filter 1_0,$(RELEASE_LAYOUT)),,release_$(RELEASE_LAYOUT)/)
 FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
 
 -include flow/flow.mk
+-include flow/power.mk
 -include proofs/model.mk
 -include flow/handoff.mk
 -include flow/spares.mk
@@ -146,12 +149,13 @@ bench: $(RTL_ALL) $(BENCH_FILES)
 		tail -n 1 $(BENCH_DIR)/$$test.log | grep -qx "BENCH PASS"; \
 	done
 
-# Configurations of release 1.2 at each level; its slice is release 1.1's
+# Configurations of releases 1.2 and 1.3 at each level; the slice of 1.2 is release 1.1's
 CONFIGS_1_2 := acc_slice_1_1 acc_drain_1_2 huia_acc_1_2
+CONFIGS_1_3 := acc_slice_1_3 acc_drain_1_3 huia_acc_1_3
 
 # Sign-off checks that CI runs
-signoff-ci:
-	for config in $(CONFIGS_1_2); do \
+signoff-ci: power-views
+	for config in $(CONFIGS_1_3); do \
 		echo "signoff-ci: $$config"; \
 		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/$$config; \
 	done
@@ -159,19 +163,21 @@ signoff-ci:
 # Constraints of every level on its synthesized netlist
 early: $(addprefix early-,$(LEVELS))
 
-$(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v
-	$(SIGNOFF) run signoff/$(filter $*_%,$(CONFIGS_1_2)).toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
+$(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v power-views
+	$(SIGNOFF) run signoff/$(filter $*_%,$(CONFIGS_1_3)).toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
 
 # Whole sign-off from a clean checkout: release 1.1 rebuilt from its own commit (release 1.0 first,
-# one sign-off run at a time), then release 1.2 from 1.1's databases with its hand-off views, then the
-# project's own checks on release 1.2. Use make -k to see every failure.
+# one sign-off run at a time), then release 1.2's drain patched into 1.1's databases, then the sign-off
+# of release 1.3 on those layouts with its hand-off views, then the project's own checks on release 1.3.
+# Use make -k to see every failure.
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
 	vt-share-final $(addprefix check-floorplan-,$(LEVELS)) $(addprefix spare-check-,$(LEVELS)) test-spare-check \
-	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts
+	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts \
+	power-view-check test-power-view
 
 signoff:
 	$(MAKE) --no-print-directory start-1_1
-	$(MAKE) --no-print-directory signoff-1_2
+	$(MAKE) --no-print-directory signoff-1_3
 	$(MAKE) --no-print-directory $(OWN_CHECKS) view-check test-view-check
 
 # SLVT share of the final netlists

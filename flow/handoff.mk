@@ -36,9 +36,10 @@ HANDOFF_VIEWS_acc_drain ?= $(LAYOUT_BUILD)/acc_drain/$(RELEASE_DIR)abstract
 HANDOFF_TIMING = $(HANDOFF)/timing
 
 # Configurations whose port budgets the budget table takes
-HANDOFF_CONFIG_huia_acc := huia_acc_1_2
-HANDOFF_CONFIG_acc_slice := acc_slice_1_1
-HANDOFF_CONFIG_acc_drain := acc_drain_1_2
+HANDOFF_CONFIGS = $(or $(CONFIGS_$(RELEASE)),$(CONFIGS_1_3))
+HANDOFF_CONFIG_huia_acc = $(filter huia_acc_%,$(HANDOFF_CONFIGS))
+HANDOFF_CONFIG_acc_slice = $(filter acc_slice_%,$(HANDOFF_CONFIGS))
+HANDOFF_CONFIG_acc_drain = $(filter acc_drain_%,$(HANDOFF_CONFIGS))
 
 .PHONY: handoff-views handoff-sdc handoff-sdc-check abstract-check test-handoff-checks
 
@@ -181,7 +182,7 @@ handoff_case_folder = mkdir -p $(HANDOFF_CASES)/$(1); \
 test-handoff-checks:
 	mkdir -p $(HANDOFF_CASES)
 	@echo "test-handoff-checks: budget table from flat logs without the fabric clock's reference at FF"
-	! python3 scripts/budget_table.py --level huia_acc=signoff/huia_acc_1_2.toml --sdc huia_acc:func=$(HANDOFF_CASE_DIR)/budget_ports.sdc \
+	! python3 scripts/budget_table.py --level huia_acc=signoff/huia_acc_1_3.toml --sdc huia_acc:func=$(HANDOFF_CASE_DIR)/budget_ports.sdc \
 		--sdc huia_acc:shift=$(HANDOFF_CASE_DIR)/budget_ports.sdc --reference $(HANDOFF_CASE_DIR)/flat_no_fabric.log \
 		--out $(HANDOFF_CASES)/budgets.csv > $(HANDOFF_CASES)/budget.log
 	grep -q "budget_table: FAIL: huia_acc ahb_\* func: no reference of clk_fabric at fast" $(HANDOFF_CASES)/budget.log

@@ -18,11 +18,12 @@ signoff-1_2-acc_drain: $(SYNTH_1_2)/acc_drain/synth.v
 	$(SIGNOFF) run signoff/acc_drain_1_2.toml -j $(THREADS) --out $(SIGNOFF_1_2)/acc_drain
 	$(MAKE) --no-print-directory abstract-1_2-acc_drain
 
+ABSTRACT_SIGNOFF ?= $(SIGNOFF_1_2)
 abstract-1_2-acc_drain:
 	$(foreach corner,slow:SS fast:FF typical:TT,\
 		$(call layout_make,acc_drain,FLOW_VARIANT=metal RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl \
 			ABSTRACT_CORNER=$(word 1,$(subst :, ,$(corner))) \
-			ABSTRACT_SPEF=$(LAYOUT_ROOT)/$(SIGNOFF_1_2)/acc_drain/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
+			ABSTRACT_SPEF=$(LAYOUT_ROOT)/$(ABSTRACT_SIGNOFF)/acc_drain/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
 			ABSTRACT_DB=$(call level_variant,acc_drain,metal)/6_final.odb LAYOUT_LEVEL_DIR=$(call LAYOUT_1_2,acc_drain) \
 			RUN_LOG_NAME_STEM=7_abstract_1_2_$(word 1,$(subst :, ,$(corner))) run);)
 	@if cmp -s $(call LAYOUT_1_2,acc_drain)/abstract/acc_drain.lef $(call LAYOUT_1_1,acc_drain)/abstract/acc_drain.lef; then \
@@ -31,10 +32,14 @@ abstract-1_2-acc_drain:
 
 # The slice of release 1.2 is release 1.1's. Its configuration of 1.1 judges it again beside 1.2's RTL,
 # whose testbench it shares.
-slice-1_2:
-	mkdir -p $(SIGNOFF_1_2) $(LAYOUT_BUILD)/acc_slice
-	ln -sfn release_1_1 $(call LAYOUT_1_2,acc_slice)
+slice-1_2: slice-layout-1_2
+	mkdir -p $(SIGNOFF_1_2)
 	$(SIGNOFF) run signoff/acc_slice_1_1.toml -j $(THREADS) --out $(SIGNOFF_1_2)/acc_slice
+
+.PHONY: slice-layout-1_2
+slice-layout-1_2:
+	mkdir -p $(LAYOUT_BUILD)/acc_slice
+	ln -sfn release_1_1 $(call LAYOUT_1_2,acc_slice)
 
 # The top's routed 1.1 layout, with the 1.1 slices and the 1.2 drain merged into its GDS. Its DEF is
 # written again from 1.1's database, and the sign-off's frozen check compares it with 1.1's.
@@ -79,3 +84,31 @@ mask-report-1_2:
 lib-compare-1_2:
 	$(MAKE) --no-print-directory lib-compare LIB_OLD_DIR=$(call LAYOUT_1_1,acc_drain)/abstract \
 		LIB_NEW_DIR=$(call LAYOUT_1_2,acc_drain)/abstract LIB_CELL=acc_drain LIB_OUT=$(MASK_BUILD)/lib_acc_drain
+
+# Release 1.3
+
+# Release 1.3 keeps every layout, netlist and view of release 1.2 and signs it off again with each
+# memory's power counted once (flow/power.mk). Its drain's views are written from its own run's
+# parasitics, which are release 1.2's.
+SIGNOFF_1_3 := build/signoff_1_3
+
+.PHONY: signoff-1_3 $(addprefix signoff-1_3-,acc_slice acc_drain huia_acc)
+
+signoff-1_3-acc_drain: $(SYNTH_1_2)/acc_drain/synth.v $(POWER_VIEWS)
+	$(MAKE) --no-print-directory metal-eco
+	$(SIGNOFF) run signoff/acc_drain_1_3.toml -j $(THREADS) --out $(SIGNOFF_1_3)/acc_drain
+	$(MAKE) --no-print-directory abstract-1_2-acc_drain ABSTRACT_SIGNOFF=$(SIGNOFF_1_3)
+
+signoff-1_3-acc_slice: $(POWER_VIEWS)
+	$(MAKE) --no-print-directory slice-layout-1_2
+	mkdir -p $(SIGNOFF_1_3)
+	$(SIGNOFF) run signoff/acc_slice_1_3.toml -j $(THREADS) --out $(SIGNOFF_1_3)/acc_slice
+
+signoff-1_3-huia_acc: signoff-1_3-acc_drain signoff-1_3-acc_slice
+	$(MAKE) --no-print-directory strip-1_2
+	$(MAKE) --no-print-directory bump-sources-check BUMP_DEF=$(call LAYOUT_1_2,huia_acc)/final.def
+	$(SIGNOFF) run signoff/huia_acc_1_3.toml -j $(THREADS) --only parasitics --out $(SIGNOFF_1_3)/huia_acc
+	$(MAKE) --no-print-directory handoff RELEASE=1_3
+	$(SIGNOFF) run signoff/huia_acc_1_3.toml -j $(THREADS) --out $(SIGNOFF_1_3)/huia_acc
+
+signoff-1_3: signoff-1_3-huia_acc

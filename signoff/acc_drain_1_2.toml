@@ -60,9 +60,9 @@ reason = "the RTL ties scan_out low and leaves scan_in unread; the layout flow s
 patch = "tests/faults/saturation_minus128.patch"
 fails = "bench"
 
-# Release 1.1's routed layout, which the patch may change only in the wiring of V1 to M5.
-# The patch moves spare inputs from their ties to the lanes' results and the results' loads onto the patch,
-# so the netlist and its logic change.
+# Release 1.1's routed layout, whose base layers and V3 to M9 the patch holds. It changes only M2, V1, V2
+# and M3. The patch moves spare inputs from their ties to the lanes' results and the results' loads onto
+# the patch, so the netlist and its logic change.
 [frozen]
 start = "build/layout/acc_drain/release_1_1/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
