@@ -47,6 +47,22 @@ acc_drain_1_2,setup_slack_ns,0.031254
 acc_drain_1_2,synth_cells,18700
 acc_drain_1_2,timed_endpoints,22204
 acc_drain_1_2,wire_length_um,172772
+acc_drain_1_3,bench_border_latency_cycles,6
+acc_drain_1_3,bench_psum_beats_per_cycle,4
+acc_drain_1_3,bench_release_latency_cycles,24
+acc_drain_1_3,bench_results_per_cycle,4
+acc_drain_1_3,cell_area_um2,4107.96
+acc_drain_1_3,core_area_um2,8681.63
+acc_drain_1_3,die_area_um2,9088.82
+acc_drain_1_3,excepted_endpoints,0
+acc_drain_1_3,exceptions,4
+acc_drain_1_3,hold_slack_ns,0.010037
+acc_drain_1_3,period_ns,0.937
+acc_drain_1_3,power_mw,11.7974
+acc_drain_1_3,setup_slack_ns,0.031254
+acc_drain_1_3,synth_cells,18700
+acc_drain_1_3,timed_endpoints,22204
+acc_drain_1_3,wire_length_um,172772
 acc_slice,bench_border_latency_cycles,6
 acc_slice,bench_psum_beats_per_cycle,4
 acc_slice,bench_release_latency_cycles,24
@@ -79,6 +95,22 @@ acc_slice_1_1,setup_slack_ns,0.0167
 acc_slice_1_1,synth_cells,15086
 acc_slice_1_1,timed_endpoints,24704
 acc_slice_1_1,wire_length_um,189338
+acc_slice_1_3,bench_border_latency_cycles,6
+acc_slice_1_3,bench_psum_beats_per_cycle,4
+acc_slice_1_3,bench_release_latency_cycles,24
+acc_slice_1_3,bench_results_per_cycle,4
+acc_slice_1_3,cell_area_um2,3691.25
+acc_slice_1_3,core_area_um2,11562.2
+acc_slice_1_3,die_area_um2,12036.5
+acc_slice_1_3,excepted_endpoints,0
+acc_slice_1_3,exceptions,4
+acc_slice_1_3,hold_slack_ns,0.012858
+acc_slice_1_3,period_ns,0.937
+acc_slice_1_3,power_mw,31.4688
+acc_slice_1_3,setup_slack_ns,0.0167
+acc_slice_1_3,synth_cells,15086
+acc_slice_1_3,timed_endpoints,24704
+acc_slice_1_3,wire_length_um,189338
 huia_acc,bench_border_latency_cycles,6
 huia_acc,bench_psum_beats_per_cycle,4
 huia_acc,bench_release_latency_cycles,24
@@ -130,3 +162,20 @@ huia_acc_1_2,setup_slack_ns,0.063755
 huia_acc_1_2,synth_cells,3605
 huia_acc_1_2,timed_endpoints,9662
 huia_acc_1_2,wire_length_um,280040
+huia_acc_1_3,bench_border_latency_cycles,6
+huia_acc_1_3,bench_psum_beats_per_cycle,4
+huia_acc_1_3,bench_release_latency_cycles,24
+huia_acc_1_3,bench_results_per_cycle,4
+huia_acc_1_3,cell_area_um2,1883.59
+huia_acc_1_3,core_area_um2,73962.1
+huia_acc_1_3,die_area_um2,75658
+huia_acc_1_3,excepted_endpoints,368
+huia_acc_1_3,exceptions,22
+huia_acc_1_3,hold_slack_ns,0.004928
+huia_acc_1_3,max_delays_ns,16.813
+huia_acc_1_3,period_ns,0.937
+huia_acc_1_3,power_mw,142.19
+huia_acc_1_3,setup_slack_ns,0.063748
+huia_acc_1_3,synth_cells,3605
+huia_acc_1_3,timed_endpoints,9662
+huia_acc_1_3,wire_length_um,280040
