@@ -10,8 +10,9 @@ review, DR-14 to DR-18 from the review of the changes it caused, DR-19 to
 DR-27 were found while the specification was written, DR-28 while the
 protocol was modelled, DR-54 to DR-59 by reading release 1.0 and its
 hand-off folder as the team that receives the strip, DR-60 by reading
-release 1.1 in the same way, and DR-61 to DR-64 are the risks of the
-metal-only fix of release 1.2.
+release 1.1 in the same way, DR-61 to DR-64 are the risks of the
+metal-only fix of release 1.2, and DR-65 was found by reading release 1.2's
+power figures.
 
 Bench runs are named by their ``+test`` value (``make bench`` runs them all),
 and ``make drain-bench`` runs the drain's own testbench.
@@ -349,9 +350,12 @@ and ``make drain-bench`` runs the drain's own testbench.
      - medium
      - The sign-off's solver attaches each partition at its centre, which
        its own current and voltage files show. ``make grid-drop`` stands
-       in, with the current spread along the partitions' stripes.
+       in, with the current spread along the partitions' stripes. Most of
+       the drop was the memories' power counted twice (DR-65); from release
+       1.3 the sign-off's figure passes, and ``make grid-drop`` stays as a
+       cross-check of the one-node load.
      - ``runs/huia_acc_ir_load.rst``, ``make grid-drop``,
-       ``make ir-total-grid``
+       ``make ir-total-grid``, run ``release_1_3``
    * - DR-34
      - 230 gcells of the south channel stood over the global router's
        derated capacity.
@@ -615,3 +619,24 @@ and ``make drain-bench`` runs the drain's own testbench.
        ``make signoff`` unpacks release 1.1's commit into the build folder
        and runs them there, from 1.1's own RTL, scripts and records.
      - sign-off ``record`` of the 1.1 runs, run ``release_1_2b``
+   * - DR-65
+     - The memories' power is counted twice. The kit's Liberty of
+       ``fakeregfile_128x64`` gives 1.345 pJ on each edge of ``rclk`` and
+       ``wclk``, 5.74 mW at 1.067 GHz whether the macro is accessed or
+       not, and that of ``fakeram_256x64`` 2.87 mW on ``clk``. The sign-off
+       adds ``power.macro_mw``, the specification's 3 mW and 2 mW, to that,
+       so each accumulator macro counted 8.9 mW: 71.20 of a slice's 77.49
+       mW in run ``release_1_2b``. The strip's 329.2 mW and its top drop of
+       3.27%, which the ``tool:`` rows put down to the solver's load point
+       alone, followed from it.
+     - high
+     - Release 1.3 gives each configuration a power view of each memory
+       under ``[[macro]] lib``: the kit's Liberty with the internal power
+       groups removed, written at build time (``scripts/power_view.py``)
+       and compared with the kit's file, every group and table but the
+       internal power. A slice then draws 31.47 mW, the strip 142.19 mW,
+       and the top drops 1.33% and 1.29%; every slack equals 1.2's within
+       0.01 ps. The ``tool:`` rows are removed.
+     - ``make power-view-check``, ``make test-power-view`` (a changed
+       delay, a dropped arc and the kit's file fail), sign-off ``power``
+       and ``ir``, ``make ir-total``, run ``release_1_3``

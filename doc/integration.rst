@@ -18,10 +18,13 @@ whole flow of both levels first if needed. The views are collected in
 constraints, the pin order and the budget table) are also committed in
 ``views/``, where you can see what changed from one release to the next, and
 the strip's sign-off compares each rebuild with them. The figures below are
-those of release 1.2, commit ``fd8925c`` (run ``release_1_2b``), unless a run
-is named. Release 1.2 changes the drain's saturation in metal alone, so its
-outline, pins, abstract and clock arrivals are release 1.1's, and only the
-timing views moved (``doc/release.rst``, What changed in the hand-off).
+those of release 1.3, commit ``b6bb755`` (run ``release_1_3``), unless a run
+is named. Release 1.3 changes no cell, wire or view of release 1.2 and
+counts the memories' power once (Power, below), so only the power and drop
+figures differ from 1.2's. Release 1.2 changed the drain's saturation in
+metal alone, so its outline, pins, abstract and clock arrivals are release
+1.1's, and only the timing views moved (``doc/release.rst``, What changed in
+the hand-off of 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -483,15 +486,55 @@ VDD and VSS alternating in both directions from (20, 17.24) um, each a 16 um
 pad over the M9 straps of its rail (``signoff/huia_acc.power.toml`` lists the
 feed points). The strip's static IR drop of 3% per rail (2% in its top grid
 and 1% in each partition) is counted from the bumps, so any drop above M9
-belongs to the cluster. The accumulator macros were counted at 3 mW each and the table macro
-at 2 mW, which are estimates.
+belongs to the cluster.
 
-Each partition's own drop is measured by its sign-off run (runs ``release_1_0`` to ``release_1_2b``: 0.77% in a slice
-and 0.21% in the drain). The top grid's drop is 3.27% by the sign-off, whose
-solver loads each partition at one node in its middle, and 0.86% by the
-project's own solver with each partition drawing along its supply stripes
-(``make grid-drop``, ``runs/huia_acc_ir_load.rst``). The strip draws about
-329 mW at the workload, about 4.3 W/mm2.
+At the workload (``+test=workload``, functional mode, TT) the strip draws
+142.2 mW over 0.0757 mm2, about 1.9 W/mm2, or 203 mA from each rail at 0.7
+V (run ``release_1_3``):
+
+===============  ==========  ===========================================
+Part             Power (mW)  Of which
+===============  ==========  ===========================================
+Each slice       31.47       25.18 its eight accumulator macros
+Drain            11.80       2.13 its table macro
+Top logic        4.52        1.14 clock, 1.29 sequential, 2.09 combinational
+Strip            142.19      102.85 the 33 memories
+===============  ==========  ===========================================
+
+Each memory counts once, at the specification's estimate: 3 mW for each
+accumulator macro (``fakeregfile_128x64``) and 2 mW for the table macro
+(``fakeram_256x64``), plus the leakage that the kit's Liberty gives (0.129
+mW for either) and the switching of the nets at its pins. The kit's Liberty
+also gives an internal energy on every clock edge, accessed or not (5.74 mW
+for an accumulator macro at 1.067 GHz, 2.87 mW for the table macro). The
+estimate stands for that power, so the sign-off reads the kit's Liberty
+without its internal power groups (``make power-views``), and up to release
+1.2, which counted both, the strip's figure was 329.2 mW. If you budget the
+memories by your own figures, replace the estimates, not the kit's energies,
+and add nothing on top of them.
+
+The drops at that power, by the sign-off (run ``release_1_3``):
+
+===========  ======  ======  =====
+Level        VDD     VSS     Limit
+===========  ======  ======  =====
+Each slice   0.77%   0.66%   1%
+Drain        0.17%   0.16%   1%
+Top grid     1.33%   1.29%   2%
+Strip        2.10%   1.95%   3%
+===========  ======  ======  =====
+
+The strip's total adds the top grid's drop and the worst partition's
+(``make ir-total``). The sign-off's solver loads each partition at one node
+in its middle. With each partition drawing along its supply stripes, the
+project's own solver reads the top grid at 0.35% on both rails (``make
+grid-drop``, ``runs/huia_acc_ir_load.rst``), so the sign-off's figure is the
+pessimistic one.
+
+These are static figures at TT and at the workload's average activity. No
+dynamic drop, current density or electromigration was analysed (the kit's
+technology LEF gives no current limits), and the leakage of the SS and FF
+corners was not computed.
 
 Every timing and power figure that includes an accumulator or table macro
 rests on the kit's typical-only views of those macros, derated by 10% at SS

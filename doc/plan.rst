@@ -1176,9 +1176,17 @@ pins on M6. The top routes to M7 and carries power on M7, M8 and M9. The strip
 is fed from VDD and VSS bumps on a 40 um pitch over M9, which the static IR
 analysis takes as its sources. The 3% drop per rail is shared as 2% for the
 top grid and 1% inside each partition, because the drops of the two levels
-add. Each accumulator macro counts 3 mW and the table macro 2 mW (estimates).
-At the workload the strip draws about 329 mW over 0.0757 mm2, a power
-density of about 4.3 W/mm2 (``make_signoff_1``), and each slice about 78 mW.
+add. Each accumulator macro counts 3 mW and the table macro 2 mW (estimates),
+once: the drop analysis reads the kit's memory Liberty without its internal
+power, which would add 5.74 mW and 2.87 mW more on every cycle, so that the
+estimate is the memory's whole power (``make power-views``). At the workload
+the strip draws 142.2 mW over 0.0757 mm2, a power density of about 1.9
+W/mm2, each slice 31.5 mW and the drain 11.8 mW (run ``release_1_3``). The
+top grid then drops 1.33% (VDD) and 1.29% (VSS) in the sign-off, which loads
+each partition at one node in its middle, and 0.35% with each partition's
+current spread along its M6 stripes (``make grid-drop``). A slice drops
+0.77% and 0.66% inside itself, at the rails of two clock buffers, so the
+strip's total is 2.10% and 1.95% of the 3%.
 
 Clock structure
 ===============

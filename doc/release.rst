@@ -45,6 +45,204 @@ the release's configuration of every level.
      - symmetric INT8 saturation, patched in metal on the drain's spare
        cells with V3 to M9 kept; standalone constraints on virtual clocks,
        timed in a plain OpenSTA in both modes
+   * - 1.3
+     - ``b6bb755``
+     - ``release_1_3``
+     - SIGNOFF PASS (1.1's slice)
+     - SIGNOFF PASS (1.2's drain)
+     - SIGNOFF PASS (1.2's strip)
+     - each memory's power counted once, at the specification's estimate;
+       no cell, wire or mask changed
+
+Release 1.3
+===========
+
+Release 1.3 changes no cell, wire or mask of release 1.2. It corrects how
+the sign-off counts the memories' power. The kit's Liberty of
+``fakeregfile_128x64`` gives 1.345 pJ of internal energy on each edge of
+``rclk`` and ``wclk``, 5.38 pJ a cycle or 5.74 mW at 1.067 GHz whether the
+macro is accessed or not, and that of ``fakeram_256x64`` gives 2.87 mW on
+``clk`` in the same way. The sign-off adds ``power.macro_mw``, the
+specification's estimate of 3 mW for each accumulator macro and 2 mW for the
+table macro, to each instance's Liberty power, so each accumulator macro
+counted about 8.9 mW and the table macro about 4.9 mW up to release 1.2.
+
+From 1.3 each configuration names a power view of each memory under
+``[[macro]] lib``: the kit's Liberty with the macro's internal power groups
+removed and nothing else changed, which ``scripts/power_view.py`` writes into
+``build/power_views`` from the kit's file (``make power-views``; the kit's
+file is not copied into the repository). ``power.macro_mw`` then gives each
+memory's power once, at the specification's figure, and the Liberty adds only
+the macro's leakage (0.129 mW for either macro) and the switching of the
+nets at its pins. ``make power-view-check``
+compares every group, attribute and table of each view with the kit's file
+and fails on any difference but the internal power. ``make test-power-view``
+shows it failing on a view with one clock-to-output delay 1 ps longer, on one
+with a hold arc dropped, and on the kit's file itself.
+
+The layouts, netlists, parasitics and hand-off views are release 1.2's. The
+configurations ``signoff/acc_slice_1_3.toml``, ``acc_drain_1_3.toml`` and
+``huia_acc_1_3.toml`` are those that signed off release 1.2 (the slice's is
+``acc_slice_1_1.toml``) with the power views added, and ``frozen`` judges as
+in 1.2. The top's also reads its partitions' power and verdicts from their
+1.3 runs. Their differences, as ``diff`` prints them::
+
+   acc_slice_1_1.toml -> acc_slice_1_3.toml
+   1c1,3
+   < # Accumulation slice, release 1.1: the layout of release 1.0 with spare-cell clusters
+   ---
+   > # Accumulation slice, release 1.3: release 1.1's configuration, with each memory's power counted once
+   > # The power views are the kit's Liberty without its internal power, so that the specification's
+   > # estimate under power.macro_mw is the memory's whole power.
+   12a15
+   > lib = "build/power_views/fakeregfile_128x64.lib"
+   17a21
+   > lib = "build/power_views/fakeram_256x64.lib"
+
+   acc_drain_1_2.toml -> acc_drain_1_3.toml
+   1c1,3
+   < # Drain, release 1.2: release 1.1's layout with symmetric saturation patched on its spare cells in metal alone
+   ---
+   > # Drain, release 1.3: release 1.2's configuration, with each memory's power counted once
+   > # The power views are the kit's Liberty without its internal power, so that the specification's
+   > # estimate under power.macro_mw is the memory's whole power.
+   12a15
+   > lib = "build/power_views/fakeram_256x64.lib"
+   17a21
+   > lib = "build/power_views/fakeregfile_128x64.lib"
+
+   huia_acc_1_2.toml -> huia_acc_1_3.toml
+   1c1,2
+   < # Strip top, release 1.2: release 1.1's layout on the slices of release 1.1 and the drain of release 1.2
+   ---
+   > # Strip top, release 1.3: release 1.2's configuration, with each memory's power counted once in the
+   > # partitions' own runs of release 1.3
+   17c18
+   < report = "build/signoff_1_2/acc_slice/report.json"
+   ---
+   > report = "build/signoff_1_3/acc_slice/report.json"
+   24c25
+   < report = "build/signoff_1_2/acc_drain/report.json"
+   ---
+   > report = "build/signoff_1_3/acc_drain/report.json"
+   27c28
+   < # Memories inside the partitions
+   ---
+   > # Memories inside the partitions, with their power views
+   30a32
+   > lib = "build/power_views/fakeregfile_128x64.lib"
+   34a37
+   > lib = "build/power_views/fakeram_256x64.lib"
+
+The drain's ``[frozen]`` comment of ``acc_drain_1_2.toml`` now says what the
+patch holds (the base layers and V3 to M9) and what it changes (M2, V1, V2
+and M3), in both drain configurations; its tables are unchanged. From 1.3 the
+open items stand in ``tb/pending``, whose locked copy lists ``*``, and
+``signoff/pending`` is gone, because the sign-off takes one list.
+
+Every figure below comes from run ``release_1_3`` (``runs/release_1_3.rst``),
+in a clean checkout of ``b6bb755``. Release 1.2's figures are those of run
+``release_1_2b``.
+
+==============  =============================================  ================================
+Level           ``make signoff``                               Release bars (``--release``)
+==============  =============================================  ================================
+acc_slice_1_3   SIGNOFF PASS, 30 passed                        SIGNOFF PASS
+acc_drain_1_3   SIGNOFF PASS, 31 passed                        SIGNOFF PASS
+huia_acc_1_3    SIGNOFF PASS, 32 passed                        SIGNOFF PASS
+==============  =============================================  ================================
+
+Every level is signed off, the strip for the first time: its static drop is
+1.33% (VDD) and 1.29% (VSS) against the top's 2%, and the two ``tool:`` rows
+that held it open up to 1.2 are removed. Most of the drop that those rows
+put down to the solver's load point came from the memories' power counted
+twice. The solver still loads each partition at one node in its middle, and
+``make grid-drop`` stays as the cross-check of that load (below).
+
+Power at the workload (``+test=workload`` of the locked testbench, mode
+``func``, corner TT), in mW, by kind as the sign-off gives it. The macro
+kind of a partition is its memories, and that of the top is its partitions.
+Leakage is part of the other kinds.
+
+==========  ========  =======  ==========  =============  =======  ========  =======
+Level       Release   Clock    Sequential  Combinational  Macro    Total     Leakage
+==========  ========  =======  ==========  =============  =======  ========  =======
+acc_slice   1.2       1.38     2.80        2.11           71.20    77.49     1.05
+acc_slice   1.3       1.38     2.80        2.11           25.18    31.47     1.05
+acc_drain   1.2       1.46     3.78        4.43           5.00     14.67     0.15
+acc_drain   1.3       1.46     3.78        4.43           2.13     11.80     0.15
+huia_acc    1.2       1.14     1.29        2.09           324.64   329.16    0.03
+huia_acc    1.3       1.14     1.29        2.09           137.67   142.19    0.03
+==========  ========  =======  ==========  =============  =======  ========  =======
+
+Only the macro kind moves. An accumulator macro now counts 3.15 mW (the
+specification's 3 mW, 0.129 mW of leakage and the switching at its pins)
+and the table macro 2.13 mW. The strip draws 142.2 mW over 0.0757 mm2, about
+1.9 W/mm2, and the workload's energy is 1,014 nJ over 7,133 ns (2,348 nJ in
+1.2).
+
+Static IR drop per rail, the sign-off's figure of each level and the own
+totals (``make ir-total`` adds the top's figure and the worst partition's):
+
+=========================  ===============  ===============  =========
+Figure                     1.2 VDD / VSS    1.3 VDD / VSS    Limit
+=========================  ===============  ===============  =========
+acc_slice                  0.77% / 0.66%    0.77% / 0.66%    1%
+acc_drain                  0.21% / 0.21%    0.17% / 0.16%    1%
+huia_acc                   3.27% / 3.18%    1.33% / 1.29%    2%
+``ir-total``               4.04% / 3.83%    2.10% / 1.95%    3%
+grid-drop, solver's load   3.16% / 3.04%    1.28% / 1.24%
+grid-drop, spread load     0.84% / 0.86%    0.35% / 0.35%    2%
+``ir-total-grid``          1.61% / 1.52%    1.12% / 1.01%    3%
+=========================  ===============  ===============  =========
+
+The slice's drop does not move, because its worst points are the rails of
+two clock buffers (``clkbuf_macro_3`` for VDD, ``clkbuf_macro_1`` for VSS)
+and not the memories. The drain's worst point moves from the table macro
+to a clock leaf buffer. With the sign-off's load ``make grid-drop`` comes
+within 3.4% (VDD) and 4.4% (VSS) of the sign-off's top figure, and with each
+partition's current spread along its stripes it reads 0.35%: the one-node
+load still reads the top's drop about 3.8 times the spread figure, but under
+the top's 2% (``make ir-entry``: 89 to 94% of each partition's current
+enters the top grid within 20 um of its node).
+
+Timing does not move: every setup and hold slack of every level, mode and
+corner in the sign-off's figures equals release 1.2's within 0.01 ps (slice
++16.7 / +12.9 ps, drain +31.3 / +10.0 ps, top +63.7 / +4.9 ps). A power view
+is named as one Liberty file, which the sign-off takes as a typical view at
+every corner, as it takes the kit's file, so the 10% derate of the macros
+applies as before, and its ``sdc`` check passes. Wire length, cells, areas
+and the bench's throughput and latency figures equal 1.2's, and ``record``
+passed on every level against the 1.3 rows. The hand-off views are 1.2's:
+``make handoff`` wrote all 11 text views equal to ``views/`` byte for byte,
+and ``rebuilt`` passed.
+
+Open items of 1.3
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Item
+     - Figure
+     - Cause
+   * - Memory figures
+     - every slack and power figure through an accumulator or table macro
+     - The kit has only typical views of the register files and the RAM,
+       derated by 10% at SS and FF, and the memories' power is the
+       specification's estimate, so these figures are estimates.
+   * - The sign-off's partition load in the top's drop
+     - the top's drop read at 1.33% with each partition at one node, 0.35%
+       with its current spread along its stripes
+     - The solver's one-node load is pessimistic. It passes the limit now,
+       so no row is open; ``make grid-drop`` shows the spread figure.
+   * - Arbiter wait monitor, scope of the view check, mutant survivors
+     - as in 1.1
+     - See Open items of 1.1.
+   * - 1.0 and 1.1 configurations
+     - not in this tree
+     - As in 1.2 (Rebuilding).
 
 Release 1.2
 ===========
@@ -167,6 +365,8 @@ other tools, which this release mends in both modes.
      - They judge 1.1's layouts against 1.1's RTL, so ``make signoff`` runs
        them from 1.1's commit (Rebuilding).
 
+Release 1.1
+===========
 
 Release 1.1 is release 1.0's routed layout of every level with spare-cell
 clusters (``doc/plan.rst``, Spare cells), and a hand-off that integration can
@@ -302,17 +502,17 @@ Open items of 1.1
 Rebuilding
 ==========
 
-Any commit of main from 1.2's on builds release 1.2. From a clean clone with
+Any commit of main from 1.3's on builds release 1.3. From a clean clone with
 the repository's history (release 1.1 is rebuilt from its own commit),
 placed so that the sign-off finds its locked limits beside it:
 
 .. code-block:: sh
 
-   make -k signoff THREADS=10      # release 1.1 from 81dc247, then 1.2, its hand-off and the own checks
-   make handoff THREADS=10         # the 1.2 views again into build/handoff
-   signoff run signoff/acc_slice_1_1.toml -j 12 --release --out build/release/acc_slice_1_1
-   signoff run signoff/acc_drain_1_2.toml -j 12 --release --out build/release/acc_drain_1_2
-   signoff run signoff/huia_acc_1_2.toml -j 12 --release --out build/release/huia_acc_1_2
+   make -k signoff THREADS=10      # release 1.1 from 81dc247, the drain's patch, 1.3, its hand-off and the own checks
+   make handoff THREADS=10         # the views again into build/handoff
+   signoff run signoff/acc_slice_1_3.toml -j 12 --release --out build/release/acc_slice_1_3
+   signoff run signoff/acc_drain_1_3.toml -j 12 --release --out build/release/acc_drain_1_3
+   signoff run signoff/huia_acc_1_3.toml -j 12 --release --out build/release/huia_acc_1_3
 
 ``make signoff`` first unpacks release 1.1's commit (``git archive
 81dc247``) into ``build/start_1_1`` and runs its own ``make signoff-huia_acc
@@ -324,20 +524,29 @@ then release 1.1 into ``build/layout/LEVEL/release_1_1`` and
 sign-off runs read 1.1's own configurations and ``runs/signoff.csv``, whose
 ``record`` check then shows that the start is release 1.1. Their ``lock``
 check has nothing to compare there, since the tree lies inside the build
-folder, and release 1.1's own run judged it. None of 1.2's sources takes part
-in the start.
+folder, and release 1.1's own run judged it. None of the later sources takes
+part in the start.
 
-Release 1.2 then follows in this tree: the resynthesized drain
-(``build/synth_1_2``), the patch (``make metal-eco``) and the drain's
-sign-off into ``build/signoff_1_2/acc_drain``, the drain's views, the slice
-of 1.1 signed off again beside 1.2's RTL (``build/signoff_1_2/acc_slice``,
+Release 1.3 then follows in this tree: the memories' power views
+(``build/power_views``), the resynthesized drain (``build/synth_1_2``),
+release 1.2's patch (``make metal-eco``) into
+``build/layout/acc_drain/release_1_2``, the drain's sign-off into
+``build/signoff_1_3/acc_drain`` and the drain's views from its parasitics,
+the slice of 1.1 signed off beside the RTL (``build/signoff_1_3/acc_slice``,
 since its testbench holds the drain's RTL), the strip's GDS with the patched
 drain, the strip's parasitics, the hand-off and the strip's sign-off. The own
-checks read release 1.2 (``RELEASE=1_2``). To rebuild release 1.1 or 1.0 as
-it was delivered, check out its commit and run the commands of
+checks read release 1.3 (``RELEASE=1_3``, the default), whose layouts are
+those of ``release_1_2``. The 1.2 configurations stay in the tree, and ``make
+signoff-1_2`` repeats 1.2's sign-off into ``build/signoff_1_2``, but with
+this tree's ``tb/pending`` its strip fails on ``ir``, whose ``tool:`` rows
+are gone. To rebuild release 1.2 as it was delivered, check out ``fd8925c`` and run
+the commands of Rebuilding in its own ``doc/release.rst``; for release 1.1
+or 1.0, check out its commit and run the commands of
 ``runs/release_1_1.rst`` or ``runs/release_1_0.rst``. The layout steps are
 deterministic with their thread counts pinned (10 for the start, 4 for the
-patch), so a rebuild gives the same figures. ``make signoff`` took 130 minutes on 15 cores in run ``release_1_2b``, most of it in the start.
+patch), so a rebuild gives the same figures. ``make signoff`` took
+173 minutes on 15 cores in run ``release_1_3``, most of it in the
+start.
 
 Release 1.0
 ===========

@@ -58,3 +58,32 @@ The strip draws about 329 mW at the workload over 0.0757 mm2, about
 the grid, the bumps or the load, and the figures equal those of
 ``make_signoff_1`` within 0.01 points. The final layout (runs
 ``huia_acc_spine_views`` and ``make_signoff_3``) gives the same figures.
+
+Release 1.3
+-----------
+
+Up to release 1.2 the sign-off counted each memory's power twice, the kit's
+internal energy on every clock edge and the specification's estimate on top
+of it (``doc/design_review.rst``, DR-65). With each memory counted once, a
+slice draws 31.47 mW and 46 mA enters the top grid under it, and the same
+figures read (run ``release_1_3``; ``power_views_1_3`` on release 1.2's
+build gave them first):
+
+==============================  =============  =============
+Figure                          VDD            VSS
+==============================  =============  =============
+sign-off drop, top              1.33%          1.29%
+grid-drop, sign-off's load      1.28%          1.24%
+grid-drop, spread load          0.35%          0.35%
+total with the slice, grid      1.12%          1.01%
+total with the slice, sign-off  2.10%          1.95%
+==============================  =============  =============
+
+The sign-off's figure passes the top's 2%, so the two ``tool:`` rows are
+removed, and ``make ir-total`` takes the sign-off's figure and passes. The
+solver still takes 89 to 94% of each partition's current within 20 um of
+the partition's node (``make ir-entry``), and ``make grid-drop`` still comes
+within 3.4% (VDD) and 4.4% (VSS) of the sign-off's figure with that load.
+The one-node load thus reads the top grid's drop about 3.8 times the spread
+figure, as in 1.2, and most of the 3.27% of 1.2 came from the doubled
+memory power, not from the load point.

@@ -126,3 +126,10 @@ release_1_2b,acc_slice_1_1,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-27
 release_1_2b,acc_drain_1_2,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-27
 release_1_2b,huia_acc_1_2,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-27
 release_1_2b,flat,final,16.6,0.0,5.3,,,,2026-12-27
+power_views_1_3,acc_slice_1_3,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-27
+power_views_1_3,acc_drain_1_3,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-27
+power_views_1_3,huia_acc_1_3,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-27
+release_1_3,acc_slice_1_3,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-27
+release_1_3,acc_drain_1_3,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-27
+release_1_3,huia_acc_1_3,signoff,63.7,0.0,4.9,,0,1883.6,2026-12-27
+release_1_3,flat,final,16.6,0.0,5.3,,,,2026-12-27
