@@ -2,7 +2,6 @@
 module ahb_slave (
   input  logic        clk_fabric,
   input  logic        rst_fabric,
-  input  logic        rst_fabric_early,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -41,9 +40,10 @@ module ahb_slave (
   logic [2:0]  phase_size;
   logic        transfer_request;
   logic        phase_valid_next;
+  logic        phase_first;
   logic        phase_fresh;
   logic        phase_cut;
-  logic        in_reset;
+  logic        finish_q;
   logic        phase_open;
   logic        phase_bad;
 
@@ -62,25 +62,31 @@ module ahb_slave (
     end
   end
 
-  // Mark data phases cut by a reset
-  // A data phase that a fabric reset cut is held until the reset ends and then
-  // ended with ERROR, so its access is never performed a second time. An
-  // address phase taken during the reset is fresh and is served after it. The
-  // reset counts from the synchronizer output, which asserts at once.
-  assign in_reset = rst_fabric | rst_fabric_early;
-
+  // Mark first data phase cycle
   always_ff @(posedge clk_fabric) begin
-    if (!in_reset) begin
+    phase_first <= ahb_hready & transfer_request;
+  end
+
+  // Mark data phases cut by a reset
+  // A data phase that the fabric reset finds under way is held until the reset
+  // ends and then ended with ERROR, so its access is never performed a second
+  // time. A data phase still in its first cycle at the reset's first edge has
+  // started nothing, since no access starts while rst_fabric is high, so it is
+  // fresh like an address phase taken in the reset, and is served after it.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric) begin
       phase_fresh <= 1'b0;
     end else if (ahb_hready) begin
       phase_fresh <= transfer_request;
+    end else if (phase_first) begin
+      phase_fresh <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
     if (ahb_hready) begin
       phase_cut <= 1'b0;
-    end else if (in_reset && !phase_fresh) begin
+    end else if (rst_fabric && !phase_fresh && !phase_first) begin
       phase_cut <= 1'b1;
     end
   end
@@ -89,24 +95,24 @@ module ahb_slave (
   assign phase_open = (state == STATE_IDLE) & phase_valid & ~ready_q;
   assign phase_bad = (phase_size != 3'd2) | ~core_active | phase_cut;
 
-  // Start no access once the reset has been asserted
-  // The early reset comes from the synchronizer, which asserts at once, so a
-  // master that changes its write data as the reset arrives is never sampled.
-  assign access_start = phase_open & ~phase_bad & access_idle & ~in_reset;
+  // Start no access in the reset
+  assign access_start = phase_open & ~phase_bad & access_idle & ~rst_fabric;
   assign access_addr = phase_addr;
   assign access_write = phase_write;
   assign access_wdata = ahb_hwdata;
 
   // Sequence data phase
-  // The sequencer stops at the first edge after rst_fabric_n falls, one edge
-  // ahead of the reset tree, so no access waiting for the bridge completes once
-  // the reset has been asserted.
+  // The sequencer takes the reset from the tree register alone, so it stops at
+  // the second edge after rst_fabric_n falls. finish_q marks the cycle after a
+  // bridge access completes, whose OKAY the outputs withhold in that case.
   always_ff @(posedge clk_fabric) begin
-    if (in_reset) begin
+    if (rst_fabric) begin
       state <= STATE_IDLE;
       ready_q <= ~phase_valid_next;
       error_q <= 1'b0;
+      finish_q <= 1'b0;
     end else begin
+      finish_q <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (phase_open & phase_bad) begin
@@ -125,6 +131,7 @@ module ahb_slave (
           if (access_done) begin
             state <= STATE_IDLE;
             ready_q <= 1'b1;
+            finish_q <= 1'b1;
           end else if (access_abort) begin
             state <= STATE_ERROR;
             error_q <= 1'b1;
@@ -153,8 +160,13 @@ module ahb_slave (
   assign unused_inputs = ^{ahb_haddr[1:0], ahb_htrans[0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign ahb_hreadyout = ready_q;
-  assign ahb_hresp = error_q;
+  // Withhold responses begun as the reset arrives
+  // In the cycle after the reset's first edge an OKAY completion is turned into
+  // a wait state and a first ERROR cycle into an OKAY wait state, so that the
+  // access is ended with ERROR after the reset. A second ERROR cycle is kept,
+  // since the protocol lets no wait state follow a first one.
+  assign ahb_hreadyout = ready_q & ~(rst_fabric & finish_q);
+  assign ahb_hresp = error_q & ~(rst_fabric & ~ready_q);
   assign ahb_hrdata = rdata_q;
 
 endmodule

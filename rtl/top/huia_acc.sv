@@ -780,7 +780,6 @@ module huia_acc (
   ahb_slave u_ahb_slave (
     .clk_fabric      (clk_fabric),
     .rst_fabric      (rst_fabric),
-    .rst_fabric_early(~rst_fabric_sync_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
