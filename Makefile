@@ -23,9 +23,9 @@ endef
 
 include tools/tools.mk
 
-# Release whose runs the own checks and the hand-off read: 1_3, 1_2, 1_1 or 1_0. Release 1.3 keeps
+# Release whose runs the own checks and the hand-off read: 1_4, 1_3, 1_2, 1_1 or 1_0. Release 1.3 keeps
 # release 1.2's layouts.
-RELEASE ?= 1_3
+RELEASE ?= 1_4
 RELEASE_LAYOUT := $(if $(filter 1_3,$(RELEASE)),1_2,$(RELEASE))
 RELEASE_DIR := $(if $(filter 1_0,$(RELEASE_LAYOUT)),,release_$(RELEASE_LAYOUT)/)
 FLAT_SIGNOFF ?= build/signoff$(if $(filter 1_0,$(RELEASE)),,_$(RELEASE))
@@ -85,6 +85,12 @@ $(eval $(call content_stamp,synth_1_2_acc_drain,$(RTL_COMMON) $(RTL_DRAIN) const
 $(SYNTH_1_2)/acc_drain/synth.v: $(call stamp,synth_1_2_acc_drain)
 	mkdir -p $(SYNTH_1_2)
 	$(SYNTH_RUN) acc_drain $(SYNTH_1_2)/acc_drain 4 2>&1 | tee $(SYNTH_1_2)/acc_drain.log
+
+# Top of release 1.4, from the mended RTL
+$(eval $(call content_stamp,synth_1_4_huia_acc,$(RTL_ALL) constraints/huia_acc_func.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_1_4)/huia_acc/synth.v: $(call stamp,synth_1_4_huia_acc)
+	mkdir -p $(SYNTH_1_4)
+	$(SYNTH_RUN) huia_acc $(SYNTH_1_4)/huia_acc 4 2>&1 | tee $(SYNTH_1_4)/huia_acc.log
 
 # The layout flow names the netlists by their full paths
 $(abspath $(SYNTH_DIR))/%/synth.v: $(SYNTH_DIR)/%/synth.v ;
@@ -149,13 +155,15 @@ bench: $(RTL_ALL) $(BENCH_FILES)
 		tail -n 1 $(BENCH_DIR)/$$test.log | grep -qx "BENCH PASS"; \
 	done
 
-# Configurations of releases 1.2 and 1.3 at each level; the slice of 1.2 is release 1.1's
+# Configurations of releases 1.2 to 1.4 at each level; the slice of 1.2 is release 1.1's, and the
+# partitions of 1.4 are those of 1.3
 CONFIGS_1_2 := acc_slice_1_1 acc_drain_1_2 huia_acc_1_2
 CONFIGS_1_3 := acc_slice_1_3 acc_drain_1_3 huia_acc_1_3
+CONFIGS_1_4 := acc_slice_1_3 acc_drain_1_3 huia_acc_1_4
 
 # Sign-off checks that CI runs
 signoff-ci: power-views
-	for config in $(CONFIGS_1_3); do \
+	for config in $(CONFIGS_1_4); do \
 		echo "signoff-ci: $$config"; \
 		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/$$config; \
 	done
@@ -164,20 +172,21 @@ signoff-ci: power-views
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v power-views
-	$(SIGNOFF) run signoff/$(filter $*_%,$(CONFIGS_1_3)).toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
+	$(SIGNOFF) run signoff/$(filter $*_%,$(CONFIGS_1_4)).toml -j $(THREADS) --early $(SYNTH_DIR)/$*/synth.v --out $(SYNTH_DIR)/early_$*
 
 # Whole sign-off from a clean checkout: release 1.1 rebuilt from its own commit (release 1.0 first,
-# one sign-off run at a time), then release 1.2's drain patched into 1.1's databases, then the sign-off
-# of release 1.3 on those layouts with its hand-off views, then the project's own checks on release 1.3.
-# Use make -k to see every failure.
+# one sign-off run at a time), then release 1.2's drain patched into 1.1's databases and both partitions
+# signed off as in release 1.3, then the top of release 1.4 laid out around them from the mended RTL and
+# signed off with its hand-off views, then the project's own checks on release 1.4. Use make -k to see
+# every failure.
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
-	vt-share-final $(addprefix check-floorplan-,$(LEVELS)) $(addprefix spare-check-,$(LEVELS)) test-spare-check \
-	mask-report-1_2 test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts \
-	power-view-check test-power-view
+	vt-share-final check-floorplan-acc_slice check-floorplan-acc_drain check-floorplan-top-1_4 \
+	$(addprefix spare-check-,$(LEVELS)) test-spare-check mask-report test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts \
+	power-view-check test-power-view fabric-reset-cases
 
 signoff:
 	$(MAKE) --no-print-directory start-1_1
-	$(MAKE) --no-print-directory signoff-1_3
+	$(MAKE) --no-print-directory signoff-1_4
 	$(MAKE) --no-print-directory $(OWN_CHECKS) view-check test-view-check
 
 # SLVT share of the final netlists

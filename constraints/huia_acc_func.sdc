@@ -117,11 +117,15 @@ set_output_delay {*}$fabric_outside -max 938 [get_ports {scan_out[22]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[22]}]
 
 # Asynchronous resets
-# rst_core_n is asynchronous and reaches only the core reset synchronizer. Bound it by one core period and drop its hold check.
+# rst_core_n is asynchronous. It reaches the clears of the core reset synchronizer and, through their
+# outputs, the data input of the core reset tree register alone. Bound it by one core period, so that the
+# tree register takes the assertion at the first or second clk_core edge after the fall.
 set_max_delay 937 -ignore_clock_latency -from [get_ports rst_core_n]
 # The hold check of rst_core_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_fabric_n is asynchronous and reaches only the fabric reset synchronizer. Bound it by one fabric period.
+# rst_fabric_n is asynchronous. It reaches the clears of the fabric reset synchronizer and, through their
+# outputs, the data input of the fabric reset tree register alone. Bound it by one fabric period, so that
+# the tree register takes the assertion at the first or second clk_fabric edge after the fall.
 set_max_delay 1876 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The hold check of rst_fabric_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports rst_fabric_n]

@@ -83,11 +83,13 @@ set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # Asynchronous resets
-# rst_core_n is asynchronous and reaches only the core reset synchronizer. Bound it by 4 ns, as every port in this mode.
+# rst_core_n is asynchronous. It reaches the clears of the core reset synchronizer and, through their
+# outputs, the data input of the core reset tree register alone. Bound it by 4 ns, as every port in this mode.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_core_n]
 # The hold check of rst_core_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_fabric_n is asynchronous and reaches only the fabric reset synchronizer. Bound it by 4 ns.
+# rst_fabric_n is asynchronous. It reaches the clears of the fabric reset synchronizer and, through their
+# outputs, the data input of the fabric reset tree register alone. Bound it by 4 ns.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The hold check of rst_fabric_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports rst_fabric_n]

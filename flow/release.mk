@@ -112,3 +112,68 @@ signoff-1_3-huia_acc: signoff-1_3-acc_drain signoff-1_3-acc_slice
 	$(SIGNOFF) run signoff/huia_acc_1_3.toml -j $(THREADS) --out $(SIGNOFF_1_3)/huia_acc
 
 signoff-1_3: signoff-1_3-huia_acc
+
+# Release 1.4
+
+# Release 1.4 lays the top out again from its mended RTL, around the partitions of release 1.3 (release
+# 1.1's slice and release 1.2's drain), whose sign-off runs of 1.3 it takes as they are. The top's flow
+# runs in a layout folder of its own, whose partition folders hold those releases' views, floorplans
+# and GDS, so that release 1.1's top stays as the start built it. Release 1.3's strip and its targets
+# above stay for the record and run at commit b6bb755.
+SYNTH_1_4 := build/synth_1_4
+SIGNOFF_1_4 := build/signoff_1_4
+LAYOUT_1_4 := $(LAYOUT_ROOT)/build/layout_1_4
+LAYOUT_RELEASE_1_4 = $(LAYOUT_BUILD)/$(1)/release_1_4
+PARTITION_RELEASE_1_4 := acc_slice:release_1_1 acc_drain:release_1_2
+
+.PHONY: partitions-1_4 layout-1_4 signoff-1_4 signoff-1_4-huia_acc
+
+# Partition folders of the top's flow, and each partition's release 1.4 folder as a link to its own
+partitions-1_4:
+	$(foreach part,$(PARTITION_RELEASE_1_4),\
+		mkdir -p $(LAYOUT_1_4)/$(word 1,$(subst :, ,$(part))); \
+		ln -sfn $(LAYOUT_BUILD)/$(word 1,$(subst :, ,$(part)))/$(word 2,$(subst :, ,$(part)))/abstract \
+			$(LAYOUT_1_4)/$(word 1,$(subst :, ,$(part)))/abstract; \
+		ln -sfn $(LAYOUT_BUILD)/$(word 1,$(subst :, ,$(part)))/$(word 2,$(subst :, ,$(part)))/final.gds \
+			$(LAYOUT_1_4)/$(word 1,$(subst :, ,$(part)))/final.gds; \
+		ln -sfn $(LAYOUT_BUILD)/$(word 1,$(subst :, ,$(part)))/floorplan $(LAYOUT_1_4)/$(word 1,$(subst :, ,$(part)))/floorplan; \
+		ln -sfn $(word 2,$(subst :, ,$(part))) $(call LAYOUT_RELEASE_1_4,$(word 1,$(subst :, ,$(part))));)
+
+# The top's flow in its own folder: placement to route, the repair on the extracted layout, then the
+# spare clusters and the GDS with the partitions merged. Its thread count is fixed, so that the layout
+# repeats exactly.
+TOP_1_4_THREADS := 8
+TOP_1_4_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LAYOUT_1_4) STAMP_DIR=build/stamps_1_4 \
+	LAYOUT_THREADS=$(TOP_1_4_THREADS) \
+	LAYOUT_NETLIST_huia_acc=$(LAYOUT_ROOT)/$(SYNTH_1_4)/huia_acc/synth.v \
+	SPARE_GDS_huia_acc="$(LAYOUT_1_4)/acc_slice/final.gds $(LAYOUT_1_4)/acc_drain/final.gds"
+
+layout-1_4: $(SYNTH_1_4)/huia_acc/synth.v
+	$(MAKE) --no-print-directory partitions-1_4
+	$(TOP_1_4_MAKE) top-layout
+	$(TOP_1_4_MAKE) top-eco
+	$(TOP_1_4_MAKE) spare-huia_acc
+	mkdir -p $(call LAYOUT_RELEASE_1_4,huia_acc)
+	cp $(LAYOUT_1_4)/huia_acc/release_1_1/final.def $(LAYOUT_1_4)/huia_acc/release_1_1/final.gds \
+		$(LAYOUT_1_4)/huia_acc/release_1_1/routed.png $(call LAYOUT_RELEASE_1_4,huia_acc)/
+
+# The strip's parasitics come first from a run of their own, for the hand-off views that the whole
+# run then compares with the committed ones. The partitions' runs are release 1.3's.
+signoff-1_4-huia_acc: layout-1_4
+	$(MAKE) --no-print-directory bump-sources-check BUMP_DEF=$(call LAYOUT_RELEASE_1_4,huia_acc)/final.def
+	mkdir -p $(SIGNOFF_1_4)
+	ln -sfn ../signoff_1_3/acc_slice $(SIGNOFF_1_4)/acc_slice
+	ln -sfn ../signoff_1_3/acc_drain $(SIGNOFF_1_4)/acc_drain
+	$(SIGNOFF) run signoff/huia_acc_1_4.toml -j $(THREADS) --only parasitics --out $(SIGNOFF_1_4)/huia_acc
+	$(MAKE) --no-print-directory handoff RELEASE=1_4
+	$(SIGNOFF) run signoff/huia_acc_1_4.toml -j $(THREADS) --out $(SIGNOFF_1_4)/huia_acc
+
+signoff-1_4: signoff-1_3-acc_drain signoff-1_3-acc_slice
+	$(MAKE) --no-print-directory signoff-1_4-huia_acc
+
+# The own checks of the top's floorplan and spare clusters read the top's flow folder of release 1.4
+SPARE_START_huia_acc = $(if $(filter 1_4,$(RELEASE)),$(LAYOUT_1_4)/huia_acc/final.def)
+
+.PHONY: check-floorplan-top-1_4
+check-floorplan-top-1_4:
+	$(TOP_1_4_MAKE) check-floorplan-huia_acc

@@ -82,7 +82,7 @@ spare-picture-$(1):
 
 # Clusters, ties, reach and area of the release's layout against 1.0, with the spares that a fix uses
 spare-check-$(1):
-	python3 scripts/spare_check.py --def $(call SPARE_CHECK_LAYOUT,$(1))/final.def --start $(LAYOUT_BUILD)/$(1)/final.def \
+	python3 scripts/spare_check.py --def $(call SPARE_CHECK_LAYOUT,$(1))/final.def --start $(or $(SPARE_START_$(1)),$(LAYOUT_BUILD)/$(1)/final.def) \
 		$(addprefix --lef ,$(LAYOUT_PICTURE_LEFS_$(1))) --distance $(SPARE_DISTANCE_$(1)) \
 		$(addprefix --max-utilization ,$(SPARE_UTILIZATION_$(1))) \
 		$(if $(wildcard $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt),--used $(call SPARE_CHECK_LAYOUT,$(1))/used_spares.txt)

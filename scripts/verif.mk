@@ -48,7 +48,7 @@ scan-shift: $(SCAN_BUILD)/huia_acc.v $(SCAN_BUILD)/acc_slice.v $(SCAN_BUILD)/acc
 		--sim '$(SIM_NETLIST_JOB)' --out $(SCAN_BUILD)/run
 
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlists
-X_CHECK_NETLISTS = $(SYNTH_DIR)/huia_acc/synth.v $(SYNTH_DIR)/acc_slice/synth.v $(SYNTH_1_2)/acc_drain/synth.v
+X_CHECK_NETLISTS = $(SYNTH_1_4)/huia_acc/synth.v $(SYNTH_DIR)/acc_slice/synth.v $(SYNTH_1_2)/acc_drain/synth.v
 X_CHECK_MODELS := tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv
 
 x-check:
@@ -95,3 +95,36 @@ mutant-saturation:
 	done
 	grep -h "results differ from the specified ones" $(MUTANT_SATURATION_DIR)/saturation.log
 	@echo "mutant-saturation: caught by both tests"
+
+# Register inputs that each reset synchronizer's output reaches, on the synthesized netlists
+RESET_FANOUT_TOP ?= $(SYNTH_1_4)/huia_acc/synth.v
+RESET_FANOUT_NETLISTS = $(SYNTH_DIR)/acc_slice/synth.v $(SYNTH_1_2)/acc_drain/synth.v $(RESET_FANOUT_TOP)
+RESET_SYNCHRONIZERS := u_core_reset_sync.stage_second*/QN u_fabric_reset_sync.stage_second*/QN
+
+.PHONY: reset-fanout
+reset-fanout:
+	FANOUT_LIBS="$(SYNTH_LIBS)" FANOUT_NETLISTS="$(RESET_FANOUT_NETLISTS)" FANOUT_TOP=huia_acc \
+		FANOUT_SYNCHRONIZERS='$(RESET_SYNCHRONIZERS)' $(OPENROAD_EXE) -exit -no_init scripts/reset_fanout.tcl \
+		| grep "^reset_fanout"
+
+# Directed fabric reset cases: a reset at each point of a register write, and a second reset after the
+# first, on the RTL, then on a copy with the first ERROR cycle shown at the reset's first edge
+FABRIC_RESET_DIR := $(VERIF_BUILD)/fabric_reset
+FABRIC_RESET_PATCH := tests/faults/error_start_shown.patch
+FABRIC_RESET_RUN = $(SIM_RUN) $(RTL_ALL) tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
+	tb/models/icg_cell.sv tests/fabric_reset/fabric_reset_cases_tb.sv --top fabric_reset_cases_tb --seed 1
+
+.PHONY: fabric-reset-cases
+fabric-reset-cases:
+	rm -rf $(FABRIC_RESET_DIR)
+	mkdir -p $(FABRIC_RESET_DIR)
+	@echo "fabric-reset-cases: RTL"
+	$(FABRIC_RESET_RUN) > $(FABRIC_RESET_DIR)/clean.log 2>&1 || { grep "^FAIL" $(FABRIC_RESET_DIR)/clean.log | head; exit 1; }
+	grep -x "FABRIC RESET CASES PASS" $(FABRIC_RESET_DIR)/clean.log
+	cp -r rtl tb tests $(FABRIC_RESET_DIR)/
+	cd $(FABRIC_RESET_DIR) && patch -p1 < $(abspath $(FABRIC_RESET_PATCH))
+	@echo "fabric-reset-cases: first ERROR cycle shown at the reset's first edge"
+	(cd $(FABRIC_RESET_DIR) && $(FABRIC_RESET_RUN)) > $(FABRIC_RESET_DIR)/fault.log 2>&1 || true
+	grep -m 1 "ERROR response lost its second cycle" $(FABRIC_RESET_DIR)/fault.log
+	grep "FABRIC RESET CASES FAIL" $(FABRIC_RESET_DIR)/fault.log
+	@echo "fabric-reset-cases: the planted fault fails"
