@@ -320,6 +320,10 @@ test-top-scripts:
 	! $(MAKE) --no-print-directory flat-timing FLAT_SDC_func=tests/cases/top/flat_tight_func.sdc \
 		FLAT_REPORTS=$(TOP_CASES)/flat > $(TOP_CASES)/flat.log 2>&1
 	grep -q "flat_timing: FAIL: func slow setup" $(TOP_CASES)/flat.log
+	@echo "test-top-scripts: flat timing with a partition's parasitics left out"
+	! $(MAKE) --no-print-directory flat-timing FLAT_PARTITIONS="$(filter-out u_slice3:%,$(FLAT_PARTITIONS))" \
+		FLAT_REPORTS=$(TOP_CASES)/flat_bare > $(TOP_CASES)/flat_bare.log 2>&1
+	grep -q "flat_timing: FAIL: func slow: [0-9]* driven nets without parasitics" $(TOP_CASES)/flat_bare.log
 	@echo "test-top-scripts: clock report without clocks"
 	! $(MAKE) --no-print-directory clock-report FLAT_SDC_func=tests/cases/top/clock_no_clocks.sdc \
 		FLAT_REPORTS=$(TOP_CASES)/clock > $(TOP_CASES)/clock.log 2>&1
@@ -375,4 +379,4 @@ test-top-scripts:
 	! python3 scripts/compare_port_groups.py --ports --flat tests/cases/top/port_groups_flat.log \
 		--views tests/cases/top/port_groups_views.log > $(TOP_CASES)/port_slack.log
 	grep -q "compare_port_groups: FAIL: no port slack in the flat logs" $(TOP_CASES)/port_slack.log
-	@echo "test-top-scripts: 15 passed, 0 failed"
+	@echo "test-top-scripts: 16 passed, 0 failed"

@@ -50,11 +50,64 @@ if { [llength $memories] > 0 } {
 puts "flat_timing: $mode $corner: [llength $memories] memory models derated by 10%"
 
 
-# Check annotation, so that a net without parasitics cannot pass unseen
-report_parasitic_annotation -report_unannotated > $reports/${mode}_${corner}_annotation.rpt
+set failed 0
+
+# Fail on driven nets without parasitics, since removing wire delay only helps setup
+# A driver with no load, such as a spare cell's output or an unread input port, has no wire to extract.
+proc load_count { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if { $net eq "" } {
+    return 0
+  }
+  set loads 0
+  foreach load [get_pins -quiet -of_objects $net] {
+    if { [get_property $load direction] ne "output" } {
+      incr loads
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if { [get_property $port direction] ne "input" } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set annotation $reports/${mode}_${corner}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set handle [open $annotation]
+set counted 0
+set bare {}
+set unloaded 0
+foreach line [split [read $handle] "\n"] {
+  if { [regexp {^Found [0-9]+ (partially )?unannotated drivers} $line] } {
+    incr counted
+  } elseif { [string match " *" $line] } {
+    set name [string trim $line]
+    if { [load_count $name] > 0 } {
+      lappend bare $name
+    } else {
+      incr unloaded
+    }
+  }
+}
+close $handle
+if { $counted == 0 } {
+  puts "flat_timing: FAIL: $mode $corner: no annotation count in $annotation"
+  incr failed
+} elseif { [llength $bare] > 0 } {
+  puts "flat_timing: FAIL: $mode $corner: [llength $bare] driven nets without parasitics, first [lindex [lsort $bare] 0]"
+  incr failed
+} else {
+  puts "flat_timing: pass: $mode $corner: every driven net has parasitics, $unloaded drivers without a load left out"
+}
 
 # Report each check of the corner
-set failed 0
 foreach check $::env(FLAT_CHECKS) {
   set delay [expr { $check eq "setup" ? "max" : "min" }]
   report_checks -path_delay $delay -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
