@@ -143,10 +143,12 @@ HANDOFF_TOLERANCE ?= 0.5
 # guard, and so does the design's hold, whose worst is an input path at FF. The capture clocks credit
 # every output with the least credit of its clock (32.0 ps at SS, 18.1 ps at FF), and flat timing
 # credits core0_ready and core1_ready more, since at SS their registers share the west clock spine with
-# the reference pin. The core_ready hold worst then falls 5.6 ps below flat timing's at SS, 0.6 ps at FF.
+# the reference pin. The core_ready worst can then fall up to 5.6 ps below flat timing's at SS and 0.6 ps
+# at FF. On release 1.3's top that was its hold, on release 1.4's its setup at SS (core1_ready, credited
+# 37.3 ps in flat timing, against core2_ready, credited 32.0 ps, 3.9 ps ahead of it).
 HANDOFF_INPUT_GROUPS := core_inputs spad_ready ahb_inputs
 HANDOFF_PESSIMISM ?= *:*:hold:1.0 $(foreach group,design $(HANDOFF_INPUT_GROUPS),*:$(group):hold:$(HANDOFF_HOLD_GUARD)) \
-	slow:core_ready:hold:5.5 fast:core_ready:hold:0.5
+	slow:core_ready:hold:5.5 fast:core_ready:hold:0.5 slow:core_ready:setup:5.5
 handoff_check_log = $(HANDOFF_CHECK_LOGS)/handoff_check_$(1)_$(2)_$(3).log
 handoff_check_run = env CHECK_TIMER=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF_CHECK) CHECK_TOP=$(TOP_LEVEL) \
 	CHECK_EXTRA_SDC=$(HANDOFF_CHECK_EXTRA_$(1)_$(2)) \
