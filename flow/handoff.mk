@@ -7,10 +7,11 @@ HANDOFF_LEVELS := acc_slice acc_drain
 # Timing views of the routed top, one corner a session, from the flat netlists of all three levels and
 # the sign-off's parasitics of that corner, as flat timing reads them, so that their arcs do not pass
 # through the partitions' views. The guard band then widens every check and early clock-to-output time:
-# port by port, the view otherwise read up to 0.7 ps optimistic for setup, 1.2 ps for the early
-# clock-to-output times and 1.8 ps for hold against flat timing (doc/integration.rst, Timing views).
+# port by port, the view otherwise read up to 0.8 ps optimistic for setup and 1.7 ps for the early
+# clock-to-output times on release 1.4's top (ahb_hrdata hold at FF), and 1.8 ps for hold on release
+# 1.2's, against flat timing (doc/integration.rst, Timing views).
 # The release's abstract comes from its routed DEF (scripts/strip_lef.py, below).
-VIEW_GUARD ?= 1.5
+VIEW_GUARD ?= 2.0
 VIEW_HOLD_GUARD ?= 2.5
 VIEW_CORNERS := slow fast typical
 HANDOFF_ABSTRACT ?= $(TOP_DIR)/$(RELEASE_DIR)abstract

@@ -179,3 +179,20 @@ huia_acc_1_3,setup_slack_ns,0.063748
 huia_acc_1_3,synth_cells,3605
 huia_acc_1_3,timed_endpoints,9662
 huia_acc_1_3,wire_length_um,280040
+huia_acc_1_4,bench_border_latency_cycles,6
+huia_acc_1_4,bench_psum_beats_per_cycle,4
+huia_acc_1_4,bench_release_latency_cycles,24
+huia_acc_1_4,bench_results_per_cycle,4
+huia_acc_1_4,cell_area_um2,1872.89
+huia_acc_1_4,core_area_um2,73962.1
+huia_acc_1_4,die_area_um2,75658
+huia_acc_1_4,excepted_endpoints,368
+huia_acc_1_4,exceptions,22
+huia_acc_1_4,hold_slack_ns,0.014562
+huia_acc_1_4,max_delays_ns,16.813
+huia_acc_1_4,period_ns,0.937
+huia_acc_1_4,power_mw,142.298
+huia_acc_1_4,setup_slack_ns,0.01336
+huia_acc_1_4,synth_cells,3611
+huia_acc_1_4,timed_endpoints,9670
+huia_acc_1_4,wire_length_um,276478

@@ -103,7 +103,7 @@ RESET_SYNCHRONIZERS := u_core_reset_sync.stage_second*/QN u_fabric_reset_sync.st
 
 .PHONY: reset-fanout
 reset-fanout:
-	FANOUT_LIBS="$(SYNTH_LIBS)" FANOUT_NETLISTS="$(RESET_FANOUT_NETLISTS)" FANOUT_TOP=huia_acc \
+	@FANOUT_LIBS="$(SYNTH_LIBS)" FANOUT_NETLISTS="$(RESET_FANOUT_NETLISTS)" FANOUT_TOP=huia_acc \
 		FANOUT_SYNCHRONIZERS='$(RESET_SYNCHRONIZERS)' $(OPENROAD_EXE) -exit -no_init scripts/reset_fanout.tcl \
 		| grep "^reset_fanout"
 

@@ -37,20 +37,20 @@ set_load 10 [get_ports {ahb_hrdata[0] ahb_hrdata[1] ahb_hrdata[2] ahb_hrdata[3] 
     ahb_hrdata[30] ahb_hrdata[31] ahb_hreadyout ahb_hresp}]
 
 # Outside registers on clk_core
-# A port delay counts from the arrival of clk_core at
-# u_reg_bridge_core.bridge_rdata[6]$_DFFE_PP_/CLK, the top register nearest the mean arrival, which
-# is 585.23 ps early and 671.92 ps late at SS. The inputs launch on clk_core_launch, whose source
-# latencies are these arrivals. The outputs are captured on clk_core_capture, whose latencies are
-# 32.03 ps later early and as much sooner late. That is the least clock reconvergence credit of any
-# output path of clk_core in flat timing, which credits an output path with the clock path that its
-# register shares with the reference pin, and an input path with none. A virtual clock has no clock
-# path that a tool could credit, so the credit is folded into its latencies.
+# A port delay counts from the arrival of clk_core at u_rsp_station0.out_data[11]$_DFF_P_/CLK, the
+# top register nearest the mean arrival, which is 584.83 ps early and 668.93 ps late at SS. The
+# inputs launch on clk_core_launch, whose source latencies are these arrivals. The outputs are
+# captured on clk_core_capture, whose latencies are 31.97 ps later early and as much sooner late.
+# That is the least clock reconvergence credit of any output path of clk_core in flat timing, which
+# credits an output path with the clock path that its register shares with the reference pin, and an
+# input path with none. A virtual clock has no clock path that a tool could credit, so the credit is
+# folded into its latencies.
 create_clock -name clk_core_launch -period 937
 create_clock -name clk_core_capture -period 937
-set_clock_latency -source -early 585.23 [get_clocks {clk_core_launch}]
-set_clock_latency -source -late 671.92 [get_clocks {clk_core_launch}]
-set_clock_latency -source -early 617.26 [get_clocks {clk_core_capture}]
-set_clock_latency -source -late 639.89 [get_clocks {clk_core_capture}]
+set_clock_latency -source -early 584.83 [get_clocks {clk_core_launch}]
+set_clock_latency -source -late 668.93 [get_clocks {clk_core_launch}]
+set_clock_latency -source -early 616.8 [get_clocks {clk_core_capture}]
+set_clock_latency -source -late 636.96 [get_clocks {clk_core_capture}]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core_launch clk_core_capture}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core_launch clk_core_capture}]
 # The input paths of clk_core take 2 ps more hold uncertainty than the clock's own, because timers
@@ -60,20 +60,20 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core_launch clk_core_capture}]
 set_clock_uncertainty -hold 10 -from [get_clocks {clk_core_launch}] -to [get_clocks {clk_core}]
 
 # Outside registers on clk_fabric
-# A port delay counts from the arrival of clk_fabric at u_ahb_slave.phase_addr[5]$_DFFE_PP_/CLK, the
-# top register nearest the mean arrival, which is 110.03 ps early and 127.68 ps late at SS. The
-# inputs launch on clk_fabric_launch, whose source latencies are these arrivals. The outputs are
-# captured on clk_fabric_capture, whose latencies are 8.33 ps later early and as much sooner late.
-# That is the least clock reconvergence credit of any output path of clk_fabric in flat timing,
-# which credits an output path with the clock path that its register shares with the reference pin,
-# and an input path with none. A virtual clock has no clock path that a tool could credit, so the
-# credit is folded into its latencies.
+# A port delay counts from the arrival of clk_fabric at u_ahb_slave.phase_fresh$_DFFE_PP_/CLK, the
+# top register nearest the mean arrival, which is 74.14 ps early and 88.52 ps late at SS. The inputs
+# launch on clk_fabric_launch, whose source latencies are these arrivals. The outputs are captured
+# on clk_fabric_capture, whose latencies are 0 ps later early and as much sooner late. That is the
+# least clock reconvergence credit of any output path of clk_fabric in flat timing, which credits an
+# output path with the clock path that its register shares with the reference pin, and an input path
+# with none. A virtual clock has no clock path that a tool could credit, so the credit is folded
+# into its latencies.
 create_clock -name clk_fabric_launch -period 1876
 create_clock -name clk_fabric_capture -period 1876
-set_clock_latency -source -early 110.03 [get_clocks {clk_fabric_launch}]
-set_clock_latency -source -late 127.68 [get_clocks {clk_fabric_launch}]
-set_clock_latency -source -early 118.36 [get_clocks {clk_fabric_capture}]
-set_clock_latency -source -late 119.35 [get_clocks {clk_fabric_capture}]
+set_clock_latency -source -early 74.14 [get_clocks {clk_fabric_launch}]
+set_clock_latency -source -late 88.52 [get_clocks {clk_fabric_launch}]
+set_clock_latency -source -early 74.14 [get_clocks {clk_fabric_capture}]
+set_clock_latency -source -late 88.52 [get_clocks {clk_fabric_capture}]
 set_clock_uncertainty -setup 30 [get_clocks {clk_fabric_launch clk_fabric_capture}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_fabric_launch clk_fabric_capture}]
 # The input paths of clk_fabric take 2 ps more hold uncertainty than the clock's own, because timers
@@ -429,13 +429,17 @@ set_output_delay -clock clk_fabric_capture -max 938 [get_ports {scan_out[22]}]
 set_output_delay -clock clk_fabric_capture -min 0 [get_ports {scan_out[22]}]
 
 # Asynchronous resets
-# rst_core_n is asynchronous and reaches only the core reset synchronizer. Bound it by one core period and drop its hold check.
+# rst_core_n is asynchronous. It reaches the clears of the core reset synchronizer and, through their
+# outputs, the data input of the core reset tree register alone. Bound it by one core period, so that the
+# tree register takes the assertion at the first or second clk_core edge after the fall.
 set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n}]
 
 # The hold check of rst_core_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports {rst_core_n}]
 
-# rst_fabric_n is asynchronous and reaches only the fabric reset synchronizer. Bound it by one fabric period.
+# rst_fabric_n is asynchronous. It reaches the clears of the fabric reset synchronizer and, through their
+# outputs, the data input of the fabric reset tree register alone. Bound it by one fabric period, so that
+# the tree register takes the assertion at the first or second clk_fabric edge after the fall.
 set_max_delay 1876 -ignore_clock_latency -from [get_ports {rst_fabric_n}]
 
 # The hold check of rst_fabric_n is dropped, because the synchronizer takes it at any time.

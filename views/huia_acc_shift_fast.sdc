@@ -36,20 +36,19 @@ set_load 10 [get_ports {ahb_hrdata[0] ahb_hrdata[1] ahb_hrdata[2] ahb_hrdata[3] 
 
 # Outside registers on clk_core
 # A port delay counts from the arrival of clk_core at
-# u_drain_arbiter.g_row[10].g_column[14].g_pair.first$_SDFFE_PP0P_/CLK, the top register nearest the
-# mean arrival, which is 336.29 ps early and 383.37 ps late at FF. The inputs launch on
-# clk_core_launch, whose source latencies are these arrivals. The outputs are captured on
-# clk_core_capture, whose latencies are 18.1 ps later early and as much sooner late. That is the
-# least clock reconvergence credit of any output path of clk_core in flat timing, which credits an
-# output path with the clock path that its register shares with the reference pin, and an input path
-# with none. A virtual clock has no clock path that a tool could credit, so the credit is folded
-# into its latencies.
+# u_layer_regs.cfg_spad_base[14]$_SDFFE_PP0P_/CLK, the top register nearest the mean arrival, which
+# is 335.2 ps early and 383.09 ps late at FF. The inputs launch on clk_core_launch, whose source
+# latencies are these arrivals. The outputs are captured on clk_core_capture, whose latencies are
+# 18.05 ps later early and as much sooner late. That is the least clock reconvergence credit of any
+# output path of clk_core in flat timing, which credits an output path with the clock path that its
+# register shares with the reference pin, and an input path with none. A virtual clock has no clock
+# path that a tool could credit, so the credit is folded into its latencies.
 create_clock -name clk_core_launch -period 10000
 create_clock -name clk_core_capture -period 10000
-set_clock_latency -source -early 336.29 [get_clocks {clk_core_launch}]
-set_clock_latency -source -late 383.37 [get_clocks {clk_core_launch}]
-set_clock_latency -source -early 354.39 [get_clocks {clk_core_capture}]
-set_clock_latency -source -late 365.27 [get_clocks {clk_core_capture}]
+set_clock_latency -source -early 335.2 [get_clocks {clk_core_launch}]
+set_clock_latency -source -late 383.09 [get_clocks {clk_core_launch}]
+set_clock_latency -source -early 353.25 [get_clocks {clk_core_capture}]
+set_clock_latency -source -late 365.04 [get_clocks {clk_core_capture}]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core_launch clk_core_capture}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core_launch clk_core_capture}]
 # The input paths of clk_core take 2 ps more hold uncertainty than the clock's own, because timers
@@ -59,20 +58,20 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core_launch clk_core_capture}]
 set_clock_uncertainty -hold 10 -from [get_clocks {clk_core_launch}] -to [get_clocks {clk_core}]
 
 # Outside registers on clk_fabric
-# A port delay counts from the arrival of clk_fabric at u_ahb_slave.phase_addr[5]$_DFFE_PP_/CLK, the
-# top register nearest the mean arrival, which is 56.64 ps early and 65.47 ps late at FF. The inputs
+# A port delay counts from the arrival of clk_fabric at u_ahb_slave.phase_fresh$_DFFE_PP_/CLK, the
+# top register nearest the mean arrival, which is 38.52 ps early and 45.44 ps late at FF. The inputs
 # launch on clk_fabric_launch, whose source latencies are these arrivals. The outputs are captured
-# on clk_fabric_capture, whose latencies are 4 ps later early and as much sooner late. That is the
+# on clk_fabric_capture, whose latencies are 0 ps later early and as much sooner late. That is the
 # least clock reconvergence credit of any output path of clk_fabric in flat timing, which credits an
 # output path with the clock path that its register shares with the reference pin, and an input path
 # with none. A virtual clock has no clock path that a tool could credit, so the credit is folded
 # into its latencies.
 create_clock -name clk_fabric_launch -period 10000
 create_clock -name clk_fabric_capture -period 10000
-set_clock_latency -source -early 56.64 [get_clocks {clk_fabric_launch}]
-set_clock_latency -source -late 65.47 [get_clocks {clk_fabric_launch}]
-set_clock_latency -source -early 60.64 [get_clocks {clk_fabric_capture}]
-set_clock_latency -source -late 61.47 [get_clocks {clk_fabric_capture}]
+set_clock_latency -source -early 38.52 [get_clocks {clk_fabric_launch}]
+set_clock_latency -source -late 45.44 [get_clocks {clk_fabric_launch}]
+set_clock_latency -source -early 38.52 [get_clocks {clk_fabric_capture}]
+set_clock_latency -source -late 45.44 [get_clocks {clk_fabric_capture}]
 set_clock_uncertainty -setup 30 [get_clocks {clk_fabric_launch clk_fabric_capture}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_fabric_launch clk_fabric_capture}]
 # The input paths of clk_fabric take 2 ps more hold uncertainty than the clock's own, because timers
@@ -402,13 +401,15 @@ set_output_delay -clock clk_fabric_capture -min 0 [get_ports {ahb_hrdata[0] ahb_
     ahb_hrdata[30] ahb_hrdata[31] ahb_hreadyout ahb_hresp scan_out[22]}]
 
 # Asynchronous resets
-# rst_core_n is asynchronous and reaches only the core reset synchronizer. Bound it by 4 ns, as every port in this mode.
+# rst_core_n is asynchronous. It reaches the clears of the core reset synchronizer and, through their
+# outputs, the data input of the core reset tree register alone. Bound it by 4 ns, as every port in this mode.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_core_n}]
 
 # The hold check of rst_core_n is dropped, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports {rst_core_n}]
 
-# rst_fabric_n is asynchronous and reaches only the fabric reset synchronizer. Bound it by 4 ns.
+# rst_fabric_n is asynchronous. It reaches the clears of the fabric reset synchronizer and, through their
+# outputs, the data input of the fabric reset tree register alone. Bound it by 4 ns.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_fabric_n}]
 
 # The hold check of rst_fabric_n is dropped, because the synchronizer takes it at any time.
