@@ -11,8 +11,9 @@ DR-27 were found while the specification was written, DR-28 while the
 protocol was modelled, DR-54 to DR-59 by reading release 1.0 and its
 hand-off folder as the team that receives the strip, DR-60 by reading
 release 1.1 in the same way, DR-61 to DR-64 are the risks of the
-metal-only fix of release 1.2, and DR-65 was found by reading release 1.2's
-power figures.
+metal-only fix of release 1.2, DR-65 was found by reading release 1.2's
+power figures, and DR-66 to DR-73 by working cases through release 1.3's
+specification, reset rows and own checks.
 
 Bench runs are named by their ``+test`` value (``make bench`` runs them all),
 and ``make drain-bench`` runs the drain's own testbench.
@@ -640,3 +641,83 @@ and ``make drain-bench`` runs the drain's own testbench.
      - ``make power-view-check``, ``make test-power-view`` (a changed
        delay, a dropped arc and the kit's file fail), sign-off ``power``
        and ``ir``, ``make ir-total``, run ``release_1_3``
+   * - DR-66
+     - A fabric reset that falls in the first cycle of an ERROR took the
+       ERROR back: the slave answered ``ahb_hresp`` 0 with ``ahb_hreadyout``
+       0 after the next edge, a wait state after a first ERROR cycle, which
+       AHB-Lite does not allow.
+     - high
+     - The slave gives the ERROR its second cycle. It takes the reset from
+       the tree register alone, so the first edge after the fall runs as
+       usual (DR-67).
+     - ``reset_fabric`` (eight cuts of the first ERROR cycle), ``make
+       fabric-reset-cases``
+   * - DR-67
+     - The reset synchronizer's output, which asserts at once, reached the
+       slave's sequencer and the bridge's load through logic. A fall a few
+       tens of ps before an edge could load the request but leave some of
+       the 43 held address, direction and data flops with the previous
+       write's values, which the core half then performed (a second table
+       write, or a write to ``CTRL``).
+     - high
+     - Only the tree register takes the synchronizer's output. The slave
+       withholds in the cycle after the reset's first edge an OKAY
+       completion and a first ERROR cycle that began there, so every
+       access that the reset meets is loaded whole or not at all and ends
+       with ERROR. The synchronizer's output now reaches one register input
+       (51 before).
+     - sign-off ``crossings``, ``make reset-fanout``, ``reset_fabric``,
+       ``make fabric-reset-cases``
+   * - DR-68
+     - Flat timing wrote the nets without parasitics to a report that
+       nothing read, so a partition left out of the parasitics passed on its
+       slack, which only improves for setup without wire delay.
+     - medium
+     - The session fails when any driver's net lacks parasitics.
+     - ``make flat-timing``, ``make test-top-scripts`` (a slice's
+       parasitics left out)
+   * - DR-69
+     - With cores that finish their bands in different slot orders, each
+       core's held FIFO head waits for a done beat that sits behind another
+       held head, and the strip stops until a core reset.
+     - high
+     - None in the design. The specification and the interface require one
+       common slot order for every core.
+     - specification, Band protocol; interface, Beat format
+   * - DR-70
+     - ``EXPECT`` set to the number of cores that send a slice beats
+       releases a band early when a core sends that slice none, because
+       every done beat still reaches all three slices.
+     - high
+     - ``EXPECT`` counts the cores among n-1, n and n+1 that take part in
+       the layer.
+     - interface, Programming a layer; integration notes, End slices
+   * - DR-71
+     - ``STATUS`` shows released bands only, so a read right after the last
+       done beat can show the drain idle and the queue empty while that
+       beat's bands are still to be released, and software could program
+       the next layer under them.
+     - medium
+     - The interface states that ``STATUS`` covers released bands only, and
+       that a layer is written once ``BANDS`` has advanced by its number of
+       bands and ``STATUS`` then shows the drain idle.
+     - interface, Registers and Programming a layer
+   * - DR-72
+     - The drain's credit margin was counted one cycle short: a credit
+       serves again the request 10 cycles after its own for a far slice, so
+       16 credits ride over 6 cycles of bank wait, not 7. With 7 cycles
+       lost at every read of an end slice the drain wrote 3.76 results a
+       cycle.
+     - low
+     - The specification gives 10 and 8 cycles and 6 credits. Longer
+       waits at every read, which the arbiter allows, lower the rate for
+       that while. The workload's words meet at no bank and reach 4.0.
+     - specification, Results; ``workload``
+   * - DR-73
+     - The latency table gave five lane stages, and the interface expected
+       23 and 25 edges from release to the first write, where the design
+       loads the first ``spad_valid`` at R+22 and R+24.
+     - low
+     - The table gives the four lane registers of the design, and the
+       interface 22 and 24.
+     - ``latency`` (``release_latency_cycles`` 24)

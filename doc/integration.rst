@@ -18,13 +18,14 @@ whole flow of both levels first if needed. The views are collected in
 constraints, the pin order and the budget table) are also committed in
 ``views/``, where you can see what changed from one release to the next, and
 the strip's sign-off compares each rebuild with them. The figures below are
-those of release 1.3, commit ``b6bb755`` (run ``release_1_3``), unless a run
-is named. Release 1.3 changes no cell, wire or view of release 1.2 and
-counts the memories' power once (Power, below), so only the power and drop
-figures differ from 1.2's. Release 1.2 changed the drain's saturation in
-metal alone, so its outline, pins, abstract and clock arrivals are release
-1.1's, and only the timing views moved (``doc/release.rst``, What changed in
-the hand-off of 1.2).
+those of release 1.4, commit ``4522dd0`` (run ``release_1_4``), unless a run
+is named. Release 1.4 lays the top out again with its mended fabric reset,
+around the partitions of release 1.3. The outline, the pins and their order
+and the abstract are unchanged, and the timing views, the constraints'
+clock arrivals and the budgets' references moved (``doc/release.rst``,
+Release 1.4). Release 1.3 counts the memories' power once (Power, below).
+Release 1.2 changed the drain's saturation in metal alone (``doc/release.rst``,
+What changed in the hand-off of 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +112,17 @@ outputs for each clock. Their source latencies come from the arrival of the
 clock at the top register nearest its mean arrival, the reference of the
 port budgets. That register and its arrival are taken at each corner, so
 every mode has one file at SS and one at FF. Use the file of the corner that
-you time. No file is written for TT. The latencies of run ``release_1_2b``:
+you time. No file is written for TT. The latencies of run ``release_1_4``:
 
 ======================  ===========================  ===============  ===============
 Virtual clock           Port delays                  Early SS / FF    Late SS / FF
 ======================  ===========================  ===============  ===============
-``clk_core_launch``     core, scratchpad and scan    585.23 / 336.29  671.92 / 383.37
+``clk_core_launch``     core, scratchpad and scan    584.83 / 335.20  668.93 / 383.09
                         inputs on the core clock
-``clk_core_capture``    outputs on the core clock    617.26 / 354.39  639.89 / 365.27
-``clk_fabric_launch``   AHB-Lite inputs,             110.03 / 56.64   127.68 / 65.47
+``clk_core_capture``    outputs on the core clock    616.80 / 353.25  636.96 / 365.04
+``clk_fabric_launch``   AHB-Lite inputs,             74.14 / 38.52    88.52 / 45.44
                         ``scan_in[22]``
-``clk_fabric_capture``  AHB-Lite outputs,            118.36 / 60.64   119.35 / 61.47
+``clk_fabric_capture``  AHB-Lite outputs,            74.14 / 38.52    88.52 / 45.44
                         ``scan_out[22]``
 ======================  ===========================  ===============  ===============
 
@@ -132,11 +133,12 @@ input path with none. A virtual clock has no clock path to credit, so each
 capture clock has the least credit of any output path of its clock added to
 its early latency and taken off its late one: 32.0 ps at SS (the clock path
 up to ``clock_spine_hub``, where the east spine branches off) and 18.1 ps at
-FF for the core clock, and 8.3 ps and 4.0 ps for the fabric clock. Flat
-timing credits ``core0_ready`` and ``core1_ready`` more (55.0 ps and 43.2 ps
-at SS), because their registers sit on the west clock spine with the
-reference register, so these two ports read up to 23.0 ps less slack than in
-flat timing. Each file states its arrivals and credits in a comment.
+FF for the core clock, and none for the fabric clock, one of whose output
+paths shares no clock path with the reference register. Flat timing credits
+``core0_ready`` and ``core1_ready`` more (37.3 ps each at SS), because their
+registers sit on the west clock spine with the reference register, so these
+two ports read up to 5.3 ps less slack than in flat timing. Each file states
+its arrivals and credits in a comment.
 
 Every input path also takes 2 ps more hold uncertainty than its clock's 8 ps
 (``HANDOFF_HOLD_GUARD`` in ``flow/handoff.mk``). The layout tool lowers the
@@ -153,36 +155,36 @@ design or of a port group more than 0.5 ps above flat timing's, and on one
 more than 0.5 ps below it beyond the pessimism that ``HANDOFF_PESSIMISM``
 allows: the guard at the input groups and at the design's hold, 1.0 ps at
 every hold check for the timers' early delays, and 5.5 ps at SS and 0.5 ps
-at FF at ``core{n}_ready`` hold for the credits above. In the functional
-mode of run ``release_1_2b`` (``make handoff``) both timers pass,
-with these differences from flat timing:
+at FF at ``core{n}_ready`` hold and 5.5 ps at SS at its setup for the
+credits above. In the functional mode of run ``release_1_4`` (``make
+handoff``) both timers pass, with these differences from flat timing:
 
 ==================  =====  ========  ===========  =======  =======  ===========  =======
 Group               Check  Flat SS   Layout tool  OpenSTA  Flat FF  Layout tool  OpenSTA
 ==================  =====  ========  ===========  =======  =======  ===========  =======
-design              setup  16.6 ps   0.0          +0.1
-design              hold   38.8 ps   0.0          0.0      5.3 ps   -2.0         -2.1
-core inputs         setup  108.6 ps  0.0          +0.2
-core inputs         hold   67.1 ps   -2.0         -2.2     20.9 ps  -2.0         -1.9
-``core{n}_ready``   setup  151.8 ps  0.0          -0.1
-``core{n}_ready``   hold   158.5 ps  -5.6         -5.5     78.2 ps  -0.6         -0.7
-``spad_ready``      setup  75.1 ps   0.0          +0.2
-``spad_ready``      hold   42.1 ps   -2.0         -2.2     5.3 ps   -2.0         -2.1
-``spad_*`` outputs  setup  129.7 ps  0.0          -0.2
-``spad_*`` outputs  hold   206.3 ps  0.0          -0.5     96.0 ps  0.0          -0.6
-``ahb`` inputs      setup  298.7 ps  0.0          +0.2
-``ahb`` inputs      hold   47.0 ps   -2.0         -0.6     22.2 ps  -2.0         -1.5
-``ahb`` outputs     setup  636.6 ps  0.0          -0.1
-``ahb`` outputs     hold   139.2 ps  0.0          -0.1     62.9 ps  0.0          +0.1
+design              setup  13.3 ps   0.0          +0.2
+design              hold   38.8 ps   0.0          0.0      12.7 ps  -0.5         -0.2
+core inputs         setup  89.4 ps   0.0          +0.2
+core inputs         hold   73.6 ps   -2.0         -2.2     21.7 ps  -2.0         -1.9
+``core{n}_ready``   setup  185.9 ps  -3.9         -4.1
+``core{n}_ready``   hold   137.4 ps  0.0          +0.2     66.5 ps  -0.1         -0.1
+``spad_ready``      setup  37.5 ps   0.0          +0.1
+``spad_ready``      hold   71.1 ps   -2.0         -2.1     19.6 ps  -2.0         -2.0
+``spad_*`` outputs  setup  177.0 ps  0.0          -0.2
+``spad_*`` outputs  hold   164.8 ps  0.0          0.0      74.0 ps  0.0          0.0
+``ahb`` inputs      setup  602.6 ps  0.0          +0.3
+``ahb`` inputs      hold   42.7 ps   -2.0         -2.1     14.2 ps  -2.0         -1.7
+``ahb`` outputs     setup  616.4 ps  0.0          -0.1
+``ahb`` outputs     hold   138.1 ps  -0.8         -0.9     62.4 ps  -0.8         -0.7
 ==================  =====  ========  ===========  =======  =======  ===========  =======
 
 In the scan shift mode both timers give the same differences at SS and FF,
 the plain OpenSTA with the clock gates' file read after the mode's
-constraints (below). In run ``release_1_2b`` OpenSTA read up to 5.5 ps less
-hold slack than flat timing (``core{n}_ready`` at SS) and 2.1 ps less at the
-design's hold at FF, all within the allowance, and every setup slack within
-0.2 ps of flat timing. In both timers 119 of the 28,901 register clock pins,
-those of the spare flops, get no clock.
+constraints (below). In run ``release_1_4`` OpenSTA read up to 4.1 ps less
+setup slack than flat timing (``core{n}_ready`` at SS) and 2.0 ps less hold
+slack at FF, all within the allowance, and no slack more than 0.3 ps above
+flat timing's. In both timers 119 of the 28,903 register clock pins, those
+of the spare flops, get no clock.
 
 With the clock gates' SE held at 1, as ``scan_en`` and ``test_mode`` hold
 it in scan shift, the falling arc of ``ICGx1_ASAP7_75t_R`` whose condition
@@ -243,8 +245,9 @@ derate a view could not carry; the script fails if one does.
 
 Written so, a view still read more slack than flat timing on the layout of
 run ``make_signoff_3``, port by port up to 0.7 ps for setup at the inputs,
-1.2 ps for hold at the outputs and 1.8 ps for hold at the inputs, for two
-reasons. Its pins load your drivers with their whole capacitance at once,
+1.2 ps for hold at the outputs and 1.8 ps for hold at the inputs, and on
+release 1.4's top up to 0.8 ps for setup and 1.7 ps for hold at the outputs
+(``ahb_hrdata`` at FF), for two reasons. Its pins load your drivers with their whole capacitance at once,
 where flat timing sees part of it behind the port wire's resistance, so a
 signal reaches the strip later on the view: the clock up to 0.9 ps later
 (``ahb`` outputs hold: driver delay 13.5 ps on the view, 12.6 ps flat), and
@@ -253,7 +256,7 @@ Its arcs are also interpolated between input slews 40 ps apart. A late clock
 reads optimistic for setup at the inputs and for hold at the outputs, and
 late data for hold at the inputs. Guard bands (``VIEW_GUARD`` and
 ``VIEW_HOLD_GUARD`` in ``flow/handoff.mk``, ``scripts/view_guard.py``) are
-therefore added to the views: 1.5 ps to every setup check and off every
+therefore added to the views: 2.0 ps to every setup check and off every
 early clock-to-output time, and 2.5 ps to every hold check. The late
 clock-to-output times stay as written, since the late clock already makes
 them pessimistic. Each view's first line names the guards.
@@ -262,7 +265,7 @@ them pessimistic. Each view's first line names the guards.
 at the strip's clock port, driven by ``BUFx4_ASAP7_75t_R`` and loaded as the
 constraints say: on the strip's view and flat on the extracted layout of all
 three levels. It compares each port group's worst slack and each port's own
-worst setup and hold slack. On run ``release_1_2b`` the view reads less slack
+worst setup and hold slack. On run ``release_1_4`` the view reads less slack
 than flat timing on all 18 group checks and at all 925 timed ports (53 ports,
 the scan and test ports among them, have no path in the functional mode on
 either side):
@@ -270,18 +273,18 @@ either side):
 =========================  ============  =================
 Group                      SS setup      SS hold / FF hold
 =========================  ============  =================
-core inputs                -0.9 ps       -3.5 / -3.2 ps
-``core{n}_ready``          -1.3 ps       -1.0 / -1.0 ps
-``spad_ready``             -1.1 ps       -3.2 / -3.1 ps
-``spad_*`` outputs         -1.9 ps       -1.6 / -1.4 ps
-``ahb`` inputs             -1.3 ps       -2.2 / -1.9 ps
-``ahb`` outputs            -1.5 ps       -0.4 / -0.5 ps
-Every port                 -0.8 to       -0.35 to -3.5 /
-                           -3.7 ps       -0.5 to -3.2 ps
+core inputs                -1.4 ps       -3.5 / -3.2 ps
+``core{n}_ready``          -1.6 ps       -1.5 / -1.5 ps
+``spad_ready``             -1.6 ps       -3.2 / -3.0 ps
+``spad_*`` outputs         -1.8 ps       -2.1 / -1.5 ps
+``ahb`` inputs             -2.2 ps       -3.3 / -3.6 ps
+``ahb`` outputs            -2.2 ps       -0.5 / -0.3 ps
+Every port                 -1.23 to      -0.26 to -3.76 /
+                           -3.47 ps      -0.19 to -3.93 ps
 =========================  ============  =================
 
-Timing the cluster with the views, you lose at most 3.5 ps on a port group
-and 3.7 ps at a port against the layout, and gain nothing that the layout
+Timing the cluster with the views, you lose at most 3.6 ps on a port group
+and 3.93 ps at a port against the layout, and gain nothing that the layout
 does not have. The check fails where a view reads more slack than flat
 timing or more than 10 ps less; ``make test-view-check`` makes the views 3 ps
 optimistic and shows it fail.
@@ -316,18 +319,18 @@ Constraints). A group takes the clock whose virtual clocks its ports' delays
 count from, and a group with ports on both clocks has a row for each. A partition's reference is its own mean
 register arrival after its clock pin, from its timing view. The table fails
 to build where a group's clock has no reference. Flat timing of run
-``release_1_2b``:
+``release_1_4``:
 
 ===========  ==========================  =====  ==========  ============  ============  =====================
 Level        Ports                       Mode   Clock       Inputs (ps)   Outputs (ps)  Reference (SS / FF)
 ===========  ==========================  =====  ==========  ============  ============  =====================
-huia_acc     ``core*``                   func   clk_core    0 to 420      0 to 420      628.6 / 359.8 ps
-huia_acc     ``spad_*``                  func   clk_core    0 to 375      0 to 375      628.6 / 359.8 ps
-huia_acc     ``ahb_*``                   func   clk_fabric  0 to 940      0 to 940      118.9 / 61.1 ps
-huia_acc     the rest (scan 0 to 21)     func   clk_core    0 to 50%      0 to 50%      628.6 / 359.8 ps
-huia_acc     the rest (scan 22)          func   clk_fabric  0 to 50%      0 to 50%      118.9 / 61.1 ps
-huia_acc     all                         shift  clk_core    0 to 4000     0 to 4000     628.6 / 359.8 ps
-huia_acc     all                         shift  clk_fabric  0 to 4000     0 to 4000     118.9 / 61.1 ps
+huia_acc     ``core*``                   func   clk_core    0 to 420      0 to 420      626.9 / 359.1 ps
+huia_acc     ``spad_*``                  func   clk_core    0 to 375      0 to 375      626.9 / 359.1 ps
+huia_acc     ``ahb_*``                   func   clk_fabric  0 to 940      0 to 940      81.3 / 42.0 ps
+huia_acc     the rest (scan 0 to 21)     func   clk_core    0 to 50%      0 to 50%      626.9 / 359.1 ps
+huia_acc     the rest (scan 22)          func   clk_fabric  0 to 50%      0 to 50%      81.3 / 42.0 ps
+huia_acc     all                         shift  clk_core    0 to 4000     0 to 4000     626.9 / 359.1 ps
+huia_acc     all                         shift  clk_fabric  0 to 4000     0 to 4000     81.3 / 42.0 ps
 acc_slice    links, drain, tokens,       func   clk_core    0 to 562      0 to 562      176.3 / 102.7 ps
              slots, ``cfg_*``, reset,                                                   after the clock pin
              scan
@@ -340,9 +343,9 @@ acc_drain    the rest                    func   clk_core    0 to 469      0 to 4
 acc_drain    all                         shift  clk_core    0 to 4000     0 to 4000     174.4 / 102.1 ps
 ===========  ==========================  =====  ==========  ============  ============  =====================
 
-The core clock's SS reference is ``u_reg_bridge_core.bridge_rdata[6]$_DFFE_PP_/CLK``
-and its FF reference a drain arbiter register. The fabric clock's is
-``u_ahb_slave.phase_addr[5]$_DFFE_PP_/CLK`` at both corners. The file names
+The core clock's SS reference is ``u_rsp_station0.out_data[11]$_DFF_P_/CLK``
+and its FF reference a layer register. The fabric clock's is
+``u_ahb_slave.phase_fresh$_DFFE_PP_/CLK`` at both corners. The file names
 every one.
 
 Outline and pins
@@ -404,20 +407,20 @@ Clocks and resets
 
 The strip's clock insertion is large, because one spine serves the whole
 675 um: every register of the strip, in the partitions and in the top, is
-clocked about 629 ps after ``clk_core`` at SS and about 360 ps after it at
-FF (mean register arrival, ``make clock-report``, runs ``release_1_0``, ``release_1_1`` and ``release_1_2b``),
-the levels' means within 10.9 ps of each other at SS and 6.4 ps at FF. The fabric
-clock reaches only the top's 104 registers, about 120 ps after ``clk_fabric`` at SS
-(108.4 to 135.2 ps) and about 62 ps after it at FF (54.8 to 75.1 ps), by the same
-report of both runs. The strip's port delays are measured from each
+clocked about 628 ps after ``clk_core`` at SS and about 361 ps after it at
+FF (mean register arrival, ``make clock-report``, run ``release_1_4``), the
+levels' means within 8.5 ps of each other at SS and 5.7 ps at FF. The fabric
+clock reaches only the top's 106 registers, about 82 ps after ``clk_fabric``
+at SS (71.9 to 93.1 ps) and about 42 ps after it at FF (36.0 to 49.1 ps), by
+the same report. The strip's port delays are measured from each
 clock's mean arrival, not from the edge at the port.
 You must therefore either time the strip from its timing views, which carry
 the insertion in their clock-to-output and setup arcs, or balance your clock
 tree to the strip's registers by clocking the strip's port that much earlier
 than the cores and the scratchpad. If you balance at the port instead, a
-scratchpad output launched at about 629 ps misses its 375 ps budget by far.
+scratchpad output launched at about 628 ps misses its 375 ps budget by far.
 The same holds for the AHB-Lite port and scan chain 22 with the fabric
-clock's 120 ps.
+clock's 82 ps.
 
 In scan shift both clock ports run at 10 ns (100 MHz) from the tester.
 Neither clock is divided or gated at the ports, and the strip synchronizes
@@ -436,8 +439,10 @@ selects it with ``ahb_hsel`` and passes the low 12 address bits on
 access takes wait states while it crosses into the core clock. While the core
 domain is in reset, accesses end with ERROR.
 
-``ahb_hready`` must be 1 for at least one ``clk_fabric`` edge while
-``rst_fabric_n`` is low and no access addresses the strip. An interconnect
+In a fabric reset in which the strip holds no access (``ahb_hreadyout`` 1),
+as at power-up and after scan shift, ``ahb_hready`` must be 1 for at least
+one ``clk_fabric`` edge while ``rst_fabric_n`` is low and no access addresses
+the strip. An interconnect
 that is reset with the strip gives this, because its data-phase select
 returns to the default slave. Without it, the strip's reset-less address
 flops can keep a random access from power-up.
@@ -450,8 +455,7 @@ inside the strip, and you connect nothing to them. A beat that core 0 sends
 west, or that core 3 sends east, leaves the strip and is dropped and counted
 in ``DROPS``. The reset value of ``EXPECT`` (2, 3, 3, 2) assumes that every
 core sends a band's ``done`` to both of its neighbours, which the strip
-itself guarantees, so you change it only for a layer in which some core does
-not contribute to a neighbour's band.
+itself guarantees, so you change it only for a layer in which some core takes no part.
 
 What you must drive
 ===================
@@ -489,16 +493,16 @@ and 1% in each partition) is counted from the bumps, so any drop above M9
 belongs to the cluster.
 
 At the workload (``+test=workload``, functional mode, TT) the strip draws
-142.2 mW over 0.0757 mm2, about 1.9 W/mm2, or 203 mA from each rail at 0.7
-V (run ``release_1_3``):
+142.3 mW over 0.0757 mm2, about 1.9 W/mm2, or 203 mA from each rail at 0.7
+V (run ``release_1_4``):
 
 ===============  ==========  ===========================================
 Part             Power (mW)  Of which
 ===============  ==========  ===========================================
 Each slice       31.47       25.18 its eight accumulator macros
 Drain            11.80       2.13 its table macro
-Top logic        4.52        1.14 clock, 1.29 sequential, 2.09 combinational
-Strip            142.19      102.85 the 33 memories
+Top logic        4.63        1.12 clock, 1.29 sequential, 2.21 combinational
+Strip            142.30      102.85 the 33 memories
 ===============  ==========  ===========================================
 
 Each memory counts once, at the specification's estimate: 3 mW for each
@@ -513,14 +517,14 @@ without its internal power groups (``make power-views``), and up to release
 memories by your own figures, replace the estimates, not the kit's energies,
 and add nothing on top of them.
 
-The drops at that power, by the sign-off (run ``release_1_3``):
+The drops at that power, by the sign-off (run ``release_1_4``):
 
 ===========  ======  ======  =====
 Level        VDD     VSS     Limit
 ===========  ======  ======  =====
 Each slice   0.77%   0.66%   1%
 Drain        0.17%   0.16%   1%
-Top grid     1.33%   1.29%   2%
+Top grid     1.33%   1.30%   2%
 Strip        2.10%   1.95%   3%
 ===========  ======  ======  =====
 

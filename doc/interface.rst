@@ -207,6 +207,10 @@ beat addressed to it by the band's sources. The band of a source in slot s
 consists of the beats the source sends to slot s after its previous ``done``
 for s, up to and including the next one.
 
+Every core must finish its bands in one common order of slots, for example
+band i of the layer in slot i mod 4. Any other order is not supported and
+can stop the strip.
+
 Scratchpad interface
 ====================
 
@@ -341,14 +345,15 @@ ignore writes.
      - 4
      - drain idle
      - 1
-     - no band in flight and every buffer of the drain empty
+     - no released band in flight and every buffer of the drain empty.
+       Beats and tokens that have not yet released a band are not shown.
    * -
      -
      -
      - 8
      - queue empty
      - 1
-     - release queue empty
+     - release queue empty. It holds released bands only.
    * - 0x014
      - ``DROPS``
      - RO, a write clears
@@ -407,16 +412,21 @@ Start a layer only while ``STATUS`` shows the drain idle and the release
 queue empty. Write ``SPAD_BASE``, ``LAYER``, ``EXPECT``, the table entries
 and ``CTRL.RELU`` first, and set ``CTRL.ENABLE`` last. None of these may
 change while the layer runs. ``EXPECT`` of slice n must equal the number of
-sources that contribute to its bands (2 for an end slice and 3 for an inner
-one when every core sends to both neighbours). The value 0 is reserved and
+cores among n-1, n and n+1 that take part in the layer, because every done
+beat reaches all three slices whether or not the core sent that slice a beat
+(2 for an end slice and 3 for an inner one when every core takes part). The value 0 is reserved and
 its outcome is not defined.
 
 Writing ``CTRL.ENABLE`` to 0 stops new beats. ``core{n}_ready`` falls within
 3 edges of the write taking effect, and every beat already taken is added,
 released and drained as usual. ``BANDS`` counts a band when its slot is
-freed, which is before its last results are written. To know that every
-result of a layer is in the scratchpad, wait for ``STATUS`` to show the drain
-idle and the queue empty.
+freed, which is before its last results are written. Since ``STATUS`` shows
+released bands only, it can show the drain idle and the queue empty while
+beats and tokens of the layer are still in a slice's FIFOs, pipeline or links.
+Every result of a layer is in the scratchpad once ``BANDS`` has advanced, modulo 2^16, by
+the layer's number of bands from its value when ``CTRL.ENABLE`` was set (4
+(``GROUPS_M1`` + 1) (``ROWS_M1`` + 1) when every slice takes part), and a
+``STATUS`` read whose address phase follows that shows the drain idle.
 
 Band counters
 -------------
@@ -513,7 +523,7 @@ and ``u_slice3``.
        band's first ``spad_valid``
      - at most 24 edges for a far slice
    * - Release to the first ``spad_valid``
-     - at most 28 edges for every slice (23 expected for a near slice, 25
+     - at most 28 edges for every slice (22 expected for a near slice, 24
        for a far one)
 
 Drain read
@@ -909,6 +919,11 @@ ended.
 Fabric reset
 ------------
 
+F1 and F2 are the first and second rising ``clk_fabric`` edges after
+``rst_fabric_n`` falls. A fall closer to an edge than the path from
+``rst_fabric_n`` to the tree register and that register's setup time can
+move both one edge later.
+
 .. list-table::
    :header-rows: 1
 
@@ -919,29 +934,42 @@ Fabric reset
    * - core ports, scratchpad
      - not affected
    * - ``ahb_hreadyout`` during the reset
-     - 1, unless an access is held as in the two rows below
-   * - access whose address phase falls in the reset or in the first cycle
-       after it
+     - 1, unless an access is held as in the rows below
+   * - access whose address phase falls in the reset or at any
+       ``clk_fabric`` edge up to the third after ``rst_fabric_n`` rises
      - held with ``ahb_hreadyout`` 0 until the internal fabric reset ends
        (the third ``clk_fabric`` edge after ``rst_fabric_n`` rises), then
        performed
    * - access in progress when ``rst_fabric_n`` falls
      - held with ``ahb_hreadyout`` 0 until the internal fabric reset ends,
        then ended with ERROR. A write took effect once or not at all, and
-       never with a wrong address or value. A data phase already in its
-       last cycle (``ahb_hreadyout`` 1) ends as presented at the next edge,
-       because a registered ``ahb_hreadyout`` cannot be taken back within
-       the cycle.
+       never with a wrong address or value. An access whose first data phase
+       cycle ends at F1 with the register bridge idle is loaded into the
+       bridge whole at F1 and performed once, with the write data that the
+       master holds through its data phase. An access that the bridge
+       completes at F1 is also ended with ERROR.
+   * - data phase in its last cycle (``ahb_hreadyout`` 1) when
+       ``rst_fabric_n`` falls
+     - ends as presented at F1, because a registered ``ahb_hreadyout``
+       cannot be taken back within the cycle
+   * - ERROR in its first cycle when ``rst_fabric_n`` falls
+     - ends with its second cycle at the next edge, from F1 to F2
    * - ``ahb_hresp``, ``ahb_hrdata``
-     - 0 during the reset
+     - 0 from F2 until the internal fabric reset ends
+   * - a further fabric reset while an access is held
+     - A reset that falls before the internal reset of the previous one ends
+       keeps the access held, and it is performed once after the last reset.
+       One that falls in the cycle after the internal reset ends finds the
+       access loaded into the bridge at the next edge, so it is performed
+       once and ended with ERROR, as an access in progress.
 
 Both resets together
 --------------------
 
 Each domain behaves as above and the order of the two releases is free. The
-first access that can complete with OKAY is one whose address phase ends
-after the internal fabric reset and at least 4 ``clk_fabric`` cycles after
-E134 of the core domain.
+first access that can complete with OKAY is one whose address phase ends, or
+that a fabric reset holds until its internal reset ends, at least 4
+``clk_fabric`` cycles after E134 of the core domain.
 
 Requests that meet
 ==================

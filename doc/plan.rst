@@ -418,7 +418,7 @@ Drain
    * - Lanes
      - ``drain_lane``, ``DRAIN_LANES`` of them
      - Bias add, multiply, rounding shift, saturation and ReLU of one INT32 a
-       cycle, pipelined over five stages.
+       cycle, pipelined over four stages.
    * - Packer
      - ``result_packer``
      - Collects eight words of four INT8 results into one 256-bit write,
@@ -604,7 +604,10 @@ and slot can commit in one cycle, and the scoreboard counts them all.
 
 Per source, tokens commit in FIFO order, so a slice's bands are released in
 the order in which its sources finished them, and the band counters follow
-that order. An end slice's outer link never delivers a token, which is why
+that order. Every core must therefore finish its bands in one common order
+of slots (for example band i of the layer in slot i mod 4). With different
+orders the held FIFO heads can wait for each other's slots and stop the
+strip, and the band counters no longer match the cores' bands. An end slice's outer link never delivers a token, which is why
 ``EXPECT`` is 2 there. Token-only copies to the missing neighbour leave the
 strip and are dropped.
 
@@ -676,6 +679,15 @@ rising ``clk_fabric`` edge after ``rst_fabric_n`` falls (F2), and they leave
 reset at the third edge after it rises. The core registers keep their values,
 and a register write in flight takes effect once or not at all.
 
+Only the tree register takes the synchronizer's output, so no other flop sees
+the asynchronous assertion. The slave runs as usual at F1, the first edge
+after the fall, and can still load an access into the bridge there, whole,
+which is then performed once. In the cycle after F1 the slave withholds an
+OKAY completion and a first ERROR cycle that began at F1, so that such an
+access ends with ERROR after the reset, but it gives the second cycle of an
+ERROR that began before F1, since the protocol allows no wait state between
+the two.
+
 The fabric reset must last until a bridge transfer that was in flight has
 returned to zero on both sides. Otherwise the fabric half could leave reset
 with its synchronized acknowledge still low while the core's acknowledge is
@@ -733,9 +745,9 @@ take it:
 
 A bank takes an operation a cycle. A slice receives at most three beats a
 cycle (its core and two links) and at most one drain read, spread over four
-banks. In the workload a slice takes about one beat and a quarter of a drain
-read a cycle, a load of about 0.3 operations per bank and cycle, so conflicts
-only delay items within the FIFOs. Each slot holds a band while the drain
+banks. A bank conflict costs its source a cycle, which a core that sends every cycle
+does not make up, so the 4.0 target holds for words that never meet at a
+bank, as the workload sends them. Each slot holds a band while the drain
 works on earlier ones, and four slots let every core run at least three bands
 ahead of the drain.
 
@@ -746,9 +758,9 @@ Every output word takes four contributions, so four beats a cycle finish one
 word (four INT32) a cycle on average. Four lanes turn
 one word a cycle into four INT8 results. The drain keeps this rate because:
 
-* Requests issue one a cycle against 16 credits. For a far slice a credit
-  is free again 9 cycles after its request (7 for a near slice), which leaves
-  7 credits to ride over bank waits at the full rate.
+* Requests issue one a cycle against 16 credits. A credit serves again the
+  request 10 cycles after its own for a far slice (8 for a near slice), which
+  leaves 6 credits to ride over bank waits at the full rate.
 * The next grant is taken when the last request of a band issues, so bands
   follow without an idle cycle. The second parameter set and the tagged
   responses keep the two bands apart.
@@ -847,18 +859,19 @@ loads the band's first ``spad_valid``:
    * - Lane input register
      - R+10
      - R+12
-   * - Five lane stages, first word out
-     - R+15
-     - R+17
+   * - Four lane stages, first word out
+     - R+14
+     - R+16
    * - Seven more words
+     - R+21
+     - R+23
+   * - Output register, first ``spad_valid``
      - R+22
      - R+24
-   * - Output register, first ``spad_valid``
-     - R+23
-     - R+25
 
 The bound is 28 for every slice, and the drain's share (from taking the grant
-to the first ``spad_valid``) is at most 24 for a far slice. The parameter
+to the first ``spad_valid``) is 19 edges for a near slice and 21 for a far
+one, against a budget of 24. The parameter
 table's reads for the band (entries 4g to 4g+3, one a cycle from R+4) are in
 the idle set by R+9, ahead of the first word at the lanes. The latency run
 measures both figures (``border_latency_cycles`` and
@@ -1180,9 +1193,9 @@ add. Each accumulator macro counts 3 mW and the table macro 2 mW (estimates),
 once: the drop analysis reads the kit's memory Liberty without its internal
 power, which would add 5.74 mW and 2.87 mW more on every cycle, so that the
 estimate is the memory's whole power (``make power-views``). At the workload
-the strip draws 142.2 mW over 0.0757 mm2, a power density of about 1.9
-W/mm2, each slice 31.5 mW and the drain 11.8 mW (run ``release_1_3``). The
-top grid then drops 1.33% (VDD) and 1.29% (VSS) in the sign-off, which loads
+the strip draws 142.3 mW over 0.0757 mm2, a power density of about 1.9
+W/mm2, each slice 31.5 mW and the drain 11.8 mW (run ``release_1_4``). The
+top grid then drops 1.33% (VDD) and 1.30% (VSS) in the sign-off, which loads
 each partition at one node in its middle, and 0.35% with each partition's
 current spread along its M6 stripes (``make grid-drop``). A slice drops
 0.77% and 0.66% inside itself, at the rails of two clock buffers, so the
@@ -1233,7 +1246,7 @@ Skew budget
 
 Every register of the strip, in the partitions and in the top, is clocked
 against one reference: the mean clock arrival over the strip's registers at
-each corner, about 629 ps at SS and 360 ps at FF. The top's constraints take
+each corner, about 628 ps at SS and 361 ps at FF. The top's constraints take
 it from the top's own registers and flat timing from all registers. Because
 every tap is matched to one arrival, the two means differ by a few ps. In
 both runs the port delays refer to a register of the top nearest the mean
@@ -1684,3 +1697,11 @@ ports are as they were, so release 1.1's routed drain takes the change as a
 metal-only fix on its spare cells (see `Metal-only fix of release 1.2`_).
 Release 1.1's own RTL and scripts stay at its commit, from which ``make
 signoff`` rebuilds the start of that fix.
+
+A third change followed for release 1.4, in the top's fabric domain alone.
+The AHB slave no longer takes the fabric reset synchronizer's output, whose
+assertion is asynchronous, into its sequencer or into the bridge's load, but
+only the tree register ``rst_fabric``, and it completes the second cycle of
+an ERROR that the reset meets in its first (see `Fabric reset`_). Two flops
+were added, ``phase_first`` and ``finish_q``. The top was laid out again
+from this RTL around release 1.3's partitions, which did not change.
