@@ -478,8 +478,9 @@ What you must drive
      - from the tester in scan shift, 0 otherwise
 
 The outputs (``core{n}_ready``, ``spad_*``, ``ahb_hreadyout``,
-``ahb_hrdata``, ``ahb_hresp``) come from flops and leave you the same share
-of the cycle: 420 ps for the core ports, 375 ps for the scratchpad and 940 ps
+``ahb_hrdata``, ``ahb_hresp``) come from flops, ``ahb_hreadyout`` and
+``ahb_hresp`` through one gate that combines two flops, with no path from an
+input. They leave you the same share of the cycle: 420 ps for the core ports, 375 ps for the scratchpad and 940 ps
 for AHB-Lite, with loads of 5 fF (10 fF on AHB).
 
 Power

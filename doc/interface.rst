@@ -950,8 +950,8 @@ move both one edge later.
        completes at F1 is also ended with ERROR.
    * - data phase in its last cycle (``ahb_hreadyout`` 1) when
        ``rst_fabric_n`` falls
-     - ends as presented at F1, because a registered ``ahb_hreadyout``
-       cannot be taken back within the cycle
+     - ends as presented at F1, because ``ahb_hreadyout``, set from flops
+       at the cycle's first edge, cannot be taken back within the cycle
    * - ERROR in its first cycle when ``rst_fabric_n`` falls
      - ends with its second cycle at the next edge, from F1 to F2
    * - ``ahb_hresp``, ``ahb_hrdata``
