@@ -53,6 +53,103 @@ the release's configuration of every level.
      - SIGNOFF PASS (1.2's strip)
      - each memory's power counted once, at the specification's estimate;
        no cell, wire or mask changed
+   * - 1.4
+     - ``4522dd0``
+     - ``release_1_4``
+     - SIGNOFF PASS (1.1's slice)
+     - SIGNOFF PASS (1.2's drain)
+     - SIGNOFF PASS (1.4's top)
+     - the AHB slave takes the fabric reset from its tree register alone
+       and keeps an ERROR's second cycle; the top laid out again; flat
+       timing fails on nets without parasitics
+
+Release 1.4
+===========
+
+Release 1.4 changes the top's RTL in its fabric domain and lays the top out
+again around the partitions of release 1.3, which keep every cell, wire and
+view. The AHB slave took the output of the fabric reset synchronizer, whose
+assertion is asynchronous, into its sequencer and into the register
+bridge's load, so a fall of ``rst_fabric_n`` just before a clock edge could
+load the bridge's request while some of its held address, direction and
+data flops kept the previous access's values. It now takes only the tree
+register ``rst_fabric``, which is the synchronous reset of every other flop
+of the domain, so each reset synchronizer's output reaches one register
+input, the tree register's (51 in release 1.3's synthesized top). An ERROR
+that a fabric reset meets in its first cycle now gets its second, as AHB-Lite
+requires. The reset rows of the interface specification give the outcome at
+each point of an access (``doc/interface.rst``, Fabric reset).
+
+========================  ==================  ==================
+Figure                    1.3                 1.4
+========================  ==================  ==================
+Top setup, SS             +63.7 ps            +13.4 ps
+Top hold, FF              +4.9 ps             +14.6 ps
+Flat setup, SS            +16.6 ps            +13.3 ps
+Flat hold, SS / FF        +38.8 / +5.3 ps     +38.8 / +12.7 ps
+Top cell area             1,883.6 um2         1,872.9 um2
+Top drop, VDD / VSS       1.33% / 1.29%       1.33% / 1.30%
+Strip power               142.19 mW           142.30 mW
+Clock spread, SS / FF     10.9 / 6.4 ps       8.5 / 5.7 ps
+Fabric clock, SS / FF     120 / 62 ps         82 / 42 ps
+SLVT share of the top     9.3%                10.0%
+========================  ==================  ==================
+
+The top has two more flops (``phase_first`` and ``finish_q``), 106 on the
+fabric clock, and its synthesized netlist 3,611 cells. The layout flow is
+release 1.1's, unchanged, in a folder of its own (``build/layout_1_4``) whose
+partition folders hold the views, floorplans and GDS of release 1.1's slice
+and release 1.2's drain, with the top's thread count pinned at 8. The repair
+on the extracted layout found nothing to mend, and the spare stage placed
+the top's 14 clusters on the new layout's free sites. The outline, the pins
+and their order and the abstract are those of 1.3, and the strip's timing
+views, constraints and budgets moved with the new layout (``views/``).
+
+The configuration ``signoff/huia_acc_1_4.toml`` is 1.3's without the
+``[frozen]`` table, on the new netlist and layout, with ``[[crossing]]``
+reasons that say what each reset reaches. The partitions keep 1.3's
+configurations. Two hand-off settings moved with the layout: the strip's
+views carry a 2.0 ps guard (1.5 in 1.3) on setup checks and early
+clock-to-output times, since the new layout's model read ``ahb_hrdata`` hold
+at FF up to 1.7 ps optimistic, and the hand-off constraints' check allows
+5.5 ps of pessimism on ``core{n}_ready`` setup at SS, as on its hold
+(``doc/integration.rst``, Constraints).
+
+Flat timing fails from 1.4 on where a driven net has no parasitics. On the
+strip every driven net has them. The 1,697 drivers without a load that the
+annotation report lists are left out: the spare cells' outputs, unused
+outputs of other cells (adder carries and unused memory read bits among
+them), 79 buffers at the top that the layout flow leaves without a load
+(release 1.0's top had the same 79), and the three unread AHB-Lite inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars (``--release``)
+   * - acc_slice_1_3
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - acc_drain_1_3
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - huia_acc_1_4
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+
+Open items of 1.4
+-----------------
+
+* The 79 buffers without a load at the top serve no function. The layout
+  flow has left them since release 1.0, and they stay, since 1.4 mends the
+  reset alone.
+* No case of the locked testbench reaches a first ERROR cycle that begins
+  at the reset's first edge, which the slave withholds; the directed cases
+  of ``make fabric-reset-cases`` do, on the RTL only.
+* The asynchronous assertion into the bridge's load cannot be simulated; the
+  sign-off's ``crossings`` check and ``make reset-fanout`` cover it on the
+  netlists.
 
 Release 1.3
 ===========
@@ -502,17 +599,13 @@ Open items of 1.1
 Rebuilding
 ==========
 
-Any commit of main from 1.3's on builds release 1.3. From a clean clone with
+Any commit of main from 1.4's on builds release 1.4. From a clean clone with
 the repository's history (release 1.1 is rebuilt from its own commit),
 placed so that the sign-off finds its locked limits beside it:
 
 .. code-block:: sh
 
-   make -k signoff THREADS=10      # release 1.1 from 81dc247, the drain's patch, 1.3, its hand-off and the own checks
-   make handoff THREADS=10         # the views again into build/handoff
-   signoff run signoff/acc_slice_1_3.toml -j 12 --release --out build/release/acc_slice_1_3
-   signoff run signoff/acc_drain_1_3.toml -j 12 --release --out build/release/acc_drain_1_3
-   signoff run signoff/huia_acc_1_3.toml -j 12 --release --out build/release/huia_acc_1_3
+   make -k signoff THREADS=10      # release 1.1 from 81dc247, the drain's patch, the partitions of 1.3, the top of 1.4, its hand-off and the own checks
 
 ``make signoff`` first unpacks release 1.1's commit (``git archive
 81dc247``) into ``build/start_1_1`` and runs its own ``make signoff-huia_acc
@@ -527,26 +620,27 @@ check has nothing to compare there, since the tree lies inside the build
 folder, and release 1.1's own run judged it. None of the later sources takes
 part in the start.
 
-Release 1.3 then follows in this tree: the memories' power views
-(``build/power_views``), the resynthesized drain (``build/synth_1_2``),
+The partitions of release 1.3 then follow in this tree: the memories' power
+views (``build/power_views``), the resynthesized drain (``build/synth_1_2``),
 release 1.2's patch (``make metal-eco``) into
 ``build/layout/acc_drain/release_1_2``, the drain's sign-off into
 ``build/signoff_1_3/acc_drain`` and the drain's views from its parasitics,
-the slice of 1.1 signed off beside the RTL (``build/signoff_1_3/acc_slice``,
-since its testbench holds the drain's RTL), the strip's GDS with the patched
-drain, the strip's parasitics, the hand-off and the strip's sign-off. The own
-checks read release 1.3 (``RELEASE=1_3``, the default), whose layouts are
-those of ``release_1_2``. The 1.2 configurations stay in the tree, and ``make
-signoff-1_2`` repeats 1.2's sign-off into ``build/signoff_1_2``, but with
-this tree's ``tb/pending`` its strip fails on ``ir``, whose ``tool:`` rows
-are gone. To rebuild release 1.2 as it was delivered, check out ``fd8925c`` and run
-the commands of Rebuilding in its own ``doc/release.rst``; for release 1.1
-or 1.0, check out its commit and run the commands of
-``runs/release_1_1.rst`` or ``runs/release_1_0.rst``. The layout steps are
-deterministic with their thread counts pinned (10 for the start, 4 for the
-patch), so a rebuild gives the same figures. ``make signoff`` took
-173 minutes on 15 cores in run ``release_1_3``, most of it in the
-start.
+and the slice of 1.1 signed off beside the RTL (``build/signoff_1_3/acc_slice``).
+The top of release 1.4 is synthesized into ``build/synth_1_4``, laid out in
+``build/layout_1_4`` (``make layout-1_4``) and copied to
+``build/layout/huia_acc/release_1_4``, then come the strip's parasitics, the
+hand-off and the strip's sign-off into ``build/signoff_1_4/huia_acc``, beside
+links to the partitions' runs of 1.3. The own checks read release 1.4
+(``RELEASE=1_4``, the default). The layout steps are deterministic with
+their thread counts pinned (10 for the start, 4 for the patch, 8 for the
+top of 1.4), so a rebuild gives the same figures.
+
+The configurations of 1.2 and 1.3 stay in the tree, but release 1.3's strip,
+which kept release 1.1's top whole, is no longer built by ``make signoff``.
+To rebuild release 1.3 as it was delivered, check out ``b6bb755`` and run the
+commands of Rebuilding in its own ``doc/release.rst``, and for release 1.2
+``fd8925c``; for release 1.1 or 1.0, check out its commit and run the
+commands of ``runs/release_1_1.rst`` or ``runs/release_1_0.rst``.
 
 Release 1.0
 ===========
