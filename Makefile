@@ -182,7 +182,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(SYNTH_DIR)/%/synth.v power-views
 OWN_CHECKS := flat-timing port-groups clock-report clock-slew hold-buffers ir-total ir-total-grid scan-shift x-check instance-coverage coverage-proofs \
 	vt-share-final check-floorplan-acc_slice check-floorplan-acc_drain check-floorplan-top-1_4 \
 	$(addprefix spare-check-,$(LEVELS)) test-spare-check mask-report test-mask-changes lib-compare-1_2 test-lib-compare test-metal-wires test-handoff-checks test-top-scripts \
-	power-view-check test-power-view fabric-reset-cases
+	power-view-check test-power-view fabric-reset-cases core-reset-cases
 
 signoff:
 	$(MAKE) --no-print-directory start-1_1

@@ -128,3 +128,31 @@ fabric-reset-cases:
 	grep -m 1 "ERROR response lost its second cycle" $(FABRIC_RESET_DIR)/fault.log
 	grep "FABRIC RESET CASES FAIL" $(FABRIC_RESET_DIR)/fault.log
 	@echo "fabric-reset-cases: the planted fault fails"
+
+# Directed core reset cases: a core reset at each point of a register read, on the RTL, then on a copy
+# whose bridge loads its read data in every cycle but the completing one, then with the falls moved
+# past the read, which the sweep's own guard must reject
+CORE_RESET_DIR := $(VERIF_BUILD)/core_reset
+CORE_RESET_PATCH := tests/faults/bridge_rdata_every_cycle.patch
+CORE_RESET_RUN = $(SIM_RUN) $(RTL_ALL) tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
+	tb/models/icg_cell.sv tests/core_reset/core_reset_read_cases_tb.sv --top core_reset_read_cases_tb --seed 1
+
+.PHONY: core-reset-cases
+core-reset-cases:
+	rm -rf $(CORE_RESET_DIR)
+	mkdir -p $(CORE_RESET_DIR)
+	@echo "core-reset-cases: RTL"
+	$(CORE_RESET_RUN) > $(CORE_RESET_DIR)/clean.log 2>&1 || { grep "^FAIL" $(CORE_RESET_DIR)/clean.log | head; exit 1; }
+	grep "reads ended OKAY" $(CORE_RESET_DIR)/clean.log
+	grep -x "CORE RESET CASES PASS" $(CORE_RESET_DIR)/clean.log
+	@echo "core-reset-cases: the falls moved past the read"
+	$(CORE_RESET_RUN) +sweep_from=20 > $(CORE_RESET_DIR)/late.log 2>&1 || true
+	grep -m 1 "the falls did not give both outcomes" $(CORE_RESET_DIR)/late.log
+	grep "CORE RESET CASES FAIL" $(CORE_RESET_DIR)/late.log
+	cp -r rtl tb tests $(CORE_RESET_DIR)/
+	cd $(CORE_RESET_DIR) && patch -p1 < $(abspath $(CORE_RESET_PATCH))
+	@echo "core-reset-cases: read data loaded in every cycle but the completing one"
+	(cd $(CORE_RESET_DIR) && $(CORE_RESET_RUN)) > $(CORE_RESET_DIR)/fault.log 2>&1 || true
+	grep -m 1 "OKAY read of SPAD_BASE returned" $(CORE_RESET_DIR)/fault.log
+	grep "CORE RESET CASES FAIL" $(CORE_RESET_DIR)/fault.log
+	@echo "core-reset-cases: the planted fault fails"
