@@ -907,7 +907,9 @@ Core reset
      - either ERROR, or performed as usual. A write performed before the
        reset takes effect is then cleared by it.
    * - AHB, access in progress when ``rst_core_n`` falls
-     - ERROR, or OKAY if the core half had already performed it
+     - ERROR, or OKAY if the core half had already performed it. A read
+       that ends OKAY returns the value that the register held before the
+       reset.
    * - ``STATUS``
      - first readable after E134, when bits 3 to 0 read 0xF
 

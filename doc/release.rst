@@ -138,6 +138,23 @@ them), 79 buffers at the top that the layout flow leaves without a load
      - SIGNOFF PASS, 31 passed
      - SIGNOFF PASS, 31 passed
 
+Tests added on release 1.4's design
+-----------------------------------
+
+No case of the locked testbench cuts a register read with a core reset. Its
+``reset_core``, ``reset_both`` and ``registers`` cases also pass when the
+core side of the register bridge loads its read data in every cycle but the
+one that completes an access, so that a core reset right after the
+acknowledge clears the data before the fabric side takes it, and the read
+ends OKAY with 0. ``make core-reset-cases``, in CI and among ``make
+signoff``'s own checks, drops ``rst_core_n`` at 170 points of a read of
+``SPAD_BASE`` and checks each outcome against the core reset rows
+(``doc/interface.rst``, Core reset): on the RTL of ``4522dd0`` 103 reads end
+OKAY, each with the register's value, and 67 with ERROR, and the planted
+fault fails at 28 points (run ``core_reset_read_1_4``,
+``runs/core_reset_read.rst``). The design and every figure above are
+``4522dd0``'s.
+
 Open items of 1.4
 -----------------
 
@@ -147,6 +164,7 @@ Open items of 1.4
 * No case of the locked testbench reaches a first ERROR cycle that begins
   at the reset's first edge, which the slave withholds; the directed cases
   of ``make fabric-reset-cases`` do, on the RTL only.
+* The core reset cases of a register read run on the RTL only.
 * The asynchronous assertion into the bridge's load cannot be simulated; the
   sign-off's ``crossings`` check and ``make reset-fanout`` cover it on the
   netlists.

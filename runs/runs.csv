@@ -145,3 +145,4 @@ release_1_4,acc_slice_1_3,signoff,16.7,0.0,12.9,,0,3691.2,2026-12-27
 release_1_4,acc_drain_1_3,signoff,31.3,0.0,10.0,,0,4108.0,2026-12-27
 release_1_4,huia_acc_1_4,signoff,13.4,0.0,14.6,,0,1872.9,2026-12-27
 release_1_4,flat,final,13.3,0.0,12.7,,,,2026-12-27
+core_reset_read_1_4,huia_acc,rtl_cases,,,,,,,2026-12-28
