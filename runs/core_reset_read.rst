@@ -59,6 +59,12 @@ phase::
    ...
    CORE RESET CASES FAIL: 28 errors
 
+Landing test
+------------
+
+``bash .ci/run`` in a clean clone of ``c2d7f4f`` with an empty HOME passed in
+784 s, the core reset cases and their planted fault among its steps.
+
 Not run
 -------
 
